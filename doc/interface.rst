@@ -1,0 +1,427 @@
+==========================================
+Sivash-DCB interface specification
+==========================================
+
+Sivash-DCB connects the accelerator's AXI4 DMA master to one x8 CXL.cache
+link layer. Every port, register and ordering rule that can be seen from
+outside the block is given here, with the outcome wherever two requests can
+meet on one address or resource. Widths and counts come from the package
+``dcb_pkg``. All times are in cycles of the clock named in each section.
+
+1 Clocks and resets
+===================
+
+The block has three clocks and one asynchronous, active-low reset for each.
+
+.. table:: Clock and reset ports
+
+   ==============  =====  ===========================================================
+   Port            Dir    Description
+   ==============  =====  ===========================================================
+   ``clk_core``    in     1125 MHz. Link channels, tracker, buffers.
+   ``clk_fab``     in     562.5 MHz, rising edges within 25 ps of every second
+                          ``clk_core`` rising edge. AXI4 slave.
+   ``pclk``        in     100 MHz, asynchronous to both. APB slave.
+   ``rst_core_n``  in     Core reset. The link layer is reset by the same signal.
+   ``rst_fab_n``   in     Fabric reset.
+   ``rst_apb_n``   in     APB reset.
+   ==============  =====  ===========================================================
+
+Each reset is sampled by three flip-flops in its own clock. It asserts
+inside the block within three cycles of that clock and stays asserted for
+three cycles after the pin rises. The fabric side is also held in reset
+while the core reset is asserted. The minimum lengths and the effect of each
+reset alone are given in section 7.
+
+2 Link channels
+===============
+
+2.1 Signalling
+--------------
+
+The six link channels run on ``clk_core``. Every output is driven by a
+flip-flop and every input is captured by a flip-flop at the pin. A message
+is one cycle with its ``valid`` high. There is no ready signal. The sender
+of each channel keeps a credit counter, which is zero after reset, rises by
+one for every cycle in which its ``credit`` input is high, and falls by one
+for every message sent. No message is sent with a zero count.
+
+The bridge returns the credits of the three H2D channels and the link
+layer returns those of the three D2H channels. The bridge accepts up to 63
+credits on each D2H channel.
+
+.. table:: Credits advertised by the bridge
+
+   ==============  =======  ========================================================
+   Channel         Credits  Returned when
+   ==============  =======  ========================================================
+   H2D request     8        the snoop leaves the snoop queue for the CAM search
+   H2D response    12       the response has been matched, one cycle after capture
+   H2D data        6        the line leaves the landing buffer for the read buffer
+   ==============  =======  ========================================================
+
+After its own reset ends, each side must wait at least eight core cycles
+before it sends its first credit or message, and must accept credits from
+the first cycle out of reset. The release of ``rst_core_n`` inside the
+bridge and inside the link layer may differ by at most four core cycles, so
+no credit is sent to a side that is still in reset. The bridge sends its
+initial credits as consecutive pulses once the eight cycles have passed.
+
+The credit loop (a credit sent by the bridge, the link layer's message that
+uses it, its arrival at the bridge's pin) must close within 10 core cycles
+for the H2D data channel, which gives one line per fabric cycle with six
+credits.
+
+2.2 Ports
+---------
+
+.. table:: D2H channels (outputs of the bridge, credits are inputs)
+
+   ======================  =====  =====  ==================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ==================================================
+   ``d2h_req_valid``       out    1      request message
+   ``d2h_req_opcode``      out    3      0 RdCurr, 1 RdOwnNoData, 2 ItoMWr, 3 WOWrInv,
+                                         4 DirtyEvict
+   ``d2h_req_addr``        out    46     line address (byte address bits 51 to 6)
+   ``d2h_req_cqid``        out    12     entry or slot that the answer must name
+   ``d2h_req_credit``      in     1      one request credit
+   ``d2h_rsp_valid``       out    1      snoop response message
+   ``d2h_rsp_opcode``      out    2      0 RspIHitI, 1 RspIHitSE, 2 RspIFwdM
+   ``d2h_rsp_uqid``        out    12     UQID of the snoop
+   ``d2h_rsp_credit``      in     1      one response credit
+   ``d2h_data_valid``      out    1      write data message
+   ``d2h_data_uqid``       out    12     UQID of the write pull
+   ``d2h_data_be``         out    64     byte enables, one per byte of the line
+   ``d2h_data_payload``    out    512    line data, byte 0 in bits 7 to 0
+   ``d2h_data_credit``     in     1      one data credit
+   ======================  =====  =====  ==================================================
+
+.. table:: H2D channels (inputs of the bridge, credits are outputs)
+
+   ======================  =====  =====  ==================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ==================================================
+   ``h2d_req_valid``       in     1      snoop message
+   ``h2d_req_opcode``      in     2      0 SnpData, 1 SnpInv, 2 SnpCur
+   ``h2d_req_addr``        in     46     line address
+   ``h2d_req_uqid``        in     12     tag returned in the response
+   ``h2d_req_credit``      out    1      one snoop credit
+   ``h2d_rsp_valid``       in     1      response message
+   ``h2d_rsp_opcode``      in     2      0 GO, 1 WritePull; 2 and 3 are errors
+   ``h2d_rsp_cqid``        in     12     entry that the response is for
+   ``h2d_rsp_uqid``        in     12     for WritePull, the tag of the D2H data
+   ``h2d_rsp_credit``      out    1      one response credit
+   ``h2d_data_valid``      in     1      read data message
+   ``h2d_data_cqid``       in     12     read slot that the data is for
+   ``h2d_data_payload``    in     512    line data
+   ``h2d_data_credit``     out    1      one data credit
+   ======================  =====  =====  ==================================================
+
+2.3 CQID
+--------
+
+A CQID names either a tracker entry or a read slot.
+
+.. table:: CQID layout
+
+   ===========  =============================================================
+   Bits         Meaning
+   ===========  =============================================================
+   11 to 9      always 0
+   8            1 for a read slot, 0 for a tracker entry
+   7 to 0       slot number (0 to 255), or entry number (0 to TRACKER_DEPTH-1)
+   ===========  =============================================================
+
+2.4 Requests and their answers
+------------------------------
+
+Every request that the bridge sends is answered by the host as follows.
+Responses to one request can arrive in any order and at any time after the
+request has left the pins.
+
+.. table:: Requests and answers
+
+   ============  ==========================  =========================================
+   Request       Issued for                  Expected answer
+   ============  ==========================  =========================================
+   RdCurr        each AXI read line          one H2D data message naming the slot
+   RdOwnNoData   each line of a page walk    one GO naming the entry
+   ItoMWr        full line write (all 64     one GO and one WritePull naming the
+                 strobes set), not evicted   entry, in either order
+   WOWrInv       partial line write          as ItoMWr
+   DirtyEvict    full or partial line with   as ItoMWr
+                 ``axi_awuser[0]`` set
+   ============  ==========================  =========================================
+
+On a WritePull the bridge sends one D2H data message carrying the pull's
+UQID, the line and its byte enables. The byte enables are all set for
+ItoMWr and DirtyEvict and equal the AXI write strobes for WOWrInv. A write
+retires once its GO and its WritePull have both arrived and the line has
+been handed to the D2H data sender, from which it always leaves. Without
+contention, the D2H data message leaves the pins at most 6 core cycles
+after the cycle in which the WritePull is at the pins.
+
+A response is dropped and counted in ``ERROR_COUNT`` when its CQID names a
+read slot or a free entry, when it is a WritePull for a walk entry, a second
+GO or a second WritePull for one entry, or has opcode 2 or 3. H2D data is
+dropped and counted when its CQID names a tracker entry or a slot with no
+read outstanding.
+
+2.5 Snoops
+----------
+
+Every snoop is answered by exactly one D2H response carrying its UQID. With
+a response credit available, the response leaves the pins at most 5 core
+cycles after the cycle in which the snoop is at the pins. Responses leave
+in the order in which their snoops arrived. All three snoop opcodes are
+treated as invalidating.
+
+.. table:: Snoop responses
+
+   =====================================================  ==============  =======================================
+   State of the snooped line                              Response        Effect
+   =====================================================  ==============  =======================================
+   a write entry has its GO and no WritePull yet  RspIFwdM        the data still leaves on the WritePull
+   in the page being walked, with its owned bit set       RspIHitSE       the owned bit is cleared and the line
+                                                                          is requested again
+   in the page being walked, owned bit clear              RspIHitI        a GO still outstanding for that line
+                                                                          does not set the owned bit
+   any other state (no entry, write entry before its GO,  RspIHitI        none
+   write entry after its WritePull)
+   =====================================================  ==============  =======================================
+
+A snoop that matches both a write entry and an owned page line answers
+RspIFwdM and also clears the owned bit.
+
+3 AXI4 slave
+============
+
+3.1 Ports
+---------
+
+The AXI4 slave runs on ``clk_fab``. Every output is driven by a flip-flop.
+
+.. table:: AXI4 ports
+
+   ==================  =====  =====  ============================================
+   Port                Dir    Width  Description
+   ==================  =====  =====  ============================================
+   ``axi_awvalid``     in     1
+   ``axi_awready``     out    1
+   ``axi_awid``        in     8
+   ``axi_awaddr``      in     52     byte address
+   ``axi_awlen``       in     8      beats minus one
+   ``axi_awsize``      in     3      must be 6 (64 bytes)
+   ``axi_awburst``     in     2      must be 1 (INCR)
+   ``axi_awuser``      in     1      bit 0 flags a dirty eviction
+   ``axi_wvalid``      in     1
+   ``axi_wready``      out    1
+   ``axi_wdata``       in     512
+   ``axi_wstrb``       in     64
+   ``axi_wlast``       in     1
+   ``axi_bvalid``      out    1
+   ``axi_bready``      in     1
+   ``axi_bid``         out    8
+   ``axi_bresp``       out    2      0 OKAY, 2 SLVERR
+   ``axi_arvalid``     in     1
+   ``axi_arready``     out    1
+   ``axi_arid``        in     8
+   ``axi_araddr``      in     52
+   ``axi_arlen``       in     8
+   ``axi_arsize``      in     3      must be 6
+   ``axi_arburst``     in     2      must be 1
+   ``axi_rvalid``      out    1
+   ``axi_rready``      in     1
+   ``axi_rid``         out    8
+   ``axi_rdata``       out    512
+   ``axi_rresp``       out    2      0 OKAY, 2 SLVERR
+   ``axi_rlast``       out    1
+   ==================  =====  =====  ============================================
+
+3.2 Bursts
+----------
+
+A burst is supported when its size is 6, its type is INCR, its address is
+aligned to 64 bytes and it stays inside one 4 KB page (address bits 11 to 6
+plus the length at most 63). Beat n of a supported burst is the line at
+line address ``addr[51:6] + n``. A burst that is not supported is answered
+with SLVERR. Its W beats are accepted and discarded, its R beats carry zero
+data, and it causes no link traffic.
+
+A write line whose 64 strobes are all set is a full line. Any other write
+line, including one with no strobe set, is a partial line. A partial line
+is sent as WOWrInv with the strobes as byte enables, unless ``axi_awuser[0]``
+is set, in which case it is sent as DirtyEvict with the strobes as byte
+enables. W beats may arrive before their AW.
+
+3.3 Responses and order
+-----------------------
+
+A write burst gets one B once every line has retired, with BRESP OKAY. B
+responses are given in the order in which the AW transfers were accepted,
+across all IDs. Read data is returned in the order of the AR transfers for
+each ID, and in any order between IDs. RLAST is set on the last beat of
+each burst.
+
+The slave accepts at most one AW, one W and one AR transfer in each fabric
+cycle. At most 64 write bursts and 256 read lines can be outstanding; the
+write buffer holds 256 lines. Beyond these limits the ready signals stay low.
+
+4 APB slave and registers
+=========================
+
+The APB slave runs on ``pclk``, has no wait states (``apb_pready`` is always
+high during the access phase) and decodes address bits 11 to 0. An access to
+an address that is not listed, or a write to a read-only register, sets
+``apb_pslverr``; such a read returns 0 and such a write changes nothing.
+
+.. table:: APB ports
+
+   ==================  =====  =====  ============================================
+   Port                Dir    Width  Description
+   ==================  =====  =====  ============================================
+   ``apb_psel``        in     1
+   ``apb_penable``     in     1
+   ``apb_pwrite``      in     1
+   ``apb_paddr``       in     12
+   ``apb_pwdata``      in     32
+   ``apb_prdata``      out    32
+   ``apb_pready``      out    1
+   ``apb_pslverr``     out    1
+   ``apb_irq``         out    1      high while ``STATUS.DONE`` and
+                                     ``IRQ_ENABLE.DONE`` are both set
+   ==================  =====  =====  ============================================
+
+.. table:: Registers
+
+   =======  ================  ======  ==========  ===================================================
+   Offset   Name              Access  Reset       Fields
+   =======  ================  ======  ==========  ===================================================
+   0x000    ``ID``            RO      0x5DCB0001  block identifier
+   0x004    ``WALK_PAGE_LO``  RW      0           page address bits 43 to 12
+   0x008    ``WALK_PAGE_HI``  RW      0           bits 7 to 0: page address bits 51 to 44
+   0x00C    ``WALK_CMD``      WO      0           bit 0: write 1 to start a walk of the page
+   0x010    ``STATUS``        RO/W1C  0           bit 0 BUSY (RO), bit 1 DONE (write 1 to clear)
+   0x014    ``ERROR_COUNT``   RO      0           bits 15 to 0: dropped responses and data,
+                                                  saturating at 0xFFFF
+   0x018    ``IRQ_ENABLE``    RW      0           bit 0 DONE
+   =======  ================  ======  ==========  ===================================================
+
+A start while BUSY is set is ignored. A start clears DONE. ``STATUS`` and
+``ERROR_COUNT`` follow the core's state within 12 ``pclk`` cycles. The page
+address is taken when the start reaches the core, so a write to
+``WALK_PAGE_LO`` or ``WALK_PAGE_HI`` less than 12 ``pclk`` cycles before
+``WALK_CMD`` may or may not be used; software writes the page first and
+reads it back before the start.
+
+5 Page walk
+===========
+
+A walk moves one 4 KB page (64 lines) to device bias. The walker sends
+RdOwnNoData for every line of the page whose owned bit is clear, lowest line
+first, with at most 8 outstanding. Each GO sets its line's owned bit. While
+the walk is running, a snoop to a line of the page and a DMA write
+allocated to a line of the page both clear that line's owned bit, and the
+line is requested again. A GO for a line whose bit was cleared after its
+request was sent does not set the bit. The walk ends when all 64 bits are
+set: BUSY falls and DONE rises in the same cycle. DONE therefore means that
+the host held none of the 64 lines at that cycle.
+
+The walker is given at least one D2H request slot in every eight core
+cycles. During a walk it holds at most 8 tracker entries, and DMA writes
+are held to at most TRACKER_DEPTH - 8 entries, so the walker always finds
+an entry. Without a walk, DMA writes can use every entry. With the host answering every request
+64 fabric cycles after it leaves the pins, a walk without interference takes
+8 round trips, about 530 fabric cycles, and the DMA write rate during it is
+at least 900 lines per 1000 fabric cycles.
+
+6 Same address and same resource
+================================
+
+The outcome, or that the order is free, is given below for every case in
+which requests meet on one address or resource. A line is outstanding from
+the allocation of its tracker entry to its retire.
+
+.. table:: Ordering rules
+
+   ===========================================  ======================================================
+   Case                                         Outcome
+   ===========================================  ======================================================
+   read after write, same line                  If the write was allocated first, the RdCurr is sent
+                                                only after the write retires, so the read returns the
+                                                written data. Reads of other lines keep issuing. Up to
+                                                four such reads wait; a fifth stalls the read path.
+   write after write, same line                 The later request is sent only after the earlier write
+                                                retires, so the host sees the writes in AXI order.
+   write after read, same line                  Free: the read returns the old or the new data.
+   read after read                              Free on the link. R follows AR order for each ID.
+   snoop against each entry state               As in section 2.5.
+   GO before WritePull, or after                The same result in both orders. The data leaves on the
+                                                WritePull, the retire waits for both.
+   walker against DMA write on one line         The later of the two waits for the earlier to retire.
+                                                A DMA write allocated to a line of the page clears its
+                                                owned bit, so the walker requests it again.
+   read against walker entry, same line         The read does not wait.
+   credit exhaustion on any D2H channel         Messages wait in the bridge. Nothing is dropped, and the
+                                                AXI ready signals fall once the buffers are full.
+   write buffer, tracker or tag table full      The AXI ready signals fall until space is freed.
+   ===========================================  ======================================================
+
+7 Resets
+========
+
+7.1 Each reset alone
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset. The link
+outputs and the AXI and APB outputs are low while their domain is in reset.
+
+.. table:: Effect of each reset alone
+
+   ===============  ===================================================================================
+   Reset            Effect
+   ===============  ===================================================================================
+   ``rst_core_n``   Resets the tracker, both buffers, the link interface, the snoop responder and the
+                    walker (a walk in progress is abandoned: BUSY falls and DONE stays clear), and the
+                    error count. The fabric side is held in reset as well, so every outstanding AXI
+                    transaction is abandoned without a response. The link layer is reset by the same
+                    signal. After the reset ends the APB side sends every control word again.
+   ``rst_fab_n``    Resets the AXI slave and abandons its outstanding transactions. The core side
+                    completes every link transaction that it has issued or accepted, discards the B
+                    and R results of those transactions, and accepts no new line from the fabric until
+                    none from before the reset is left.
+   ``rst_apb_n``    Resets the registers to their reset values. The core side keeps running, and a walk
+                    in progress completes. After the reset ends the APB side sends every control word
+                    again, and ``STATUS`` and ``ERROR_COUNT`` follow the core within 12 ``pclk`` cycles.
+   ===============  ===================================================================================
+
+7.2 Minimum lengths
+-------------------
+
+.. table:: Minimum reset lengths
+
+   ===============  ===========================  =============================================================
+   Reset            Minimum                      Reason
+   ===============  ===========================  =============================================================
+   ``rst_core_n``   16 core cycles (14.2 ns)     three core cycles to be sampled, then at least two fabric
+                                                 edges for the fabric side to see it, then two fabric cycles
+                                                 to clear the crossing registers
+   ``rst_fab_n``    8 fabric cycles (14.2 ns)    three fabric cycles to be sampled, one for the core side to
+                                                 see it, and the skid buffers and crossing registers cleared
+   ``rst_apb_n``    4 ``pclk`` cycles (40 ns)    three cycles to be sampled and one to clear the handshakes
+   ===============  ===========================  =============================================================
+
+8 Scan
+======
+
+.. table:: Scan ports
+
+   ==================  =====  =====  ============================================
+   Port                Dir    Width  Description
+   ==================  =====  =====  ============================================
+   ``scan_en``         in     1      shift enable; 0 in functional mode
+   ``scan_in``         in     20     chain inputs: 0 to 15 ``clk_core``, 16 to 18
+                                     ``clk_fab``, 19 ``pclk``
+   ``scan_out``        out    20     chain outputs, in the same order
+   ==================  =====  =====  ============================================

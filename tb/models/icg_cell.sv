@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// icg_cell.sv
+// Simulation model of the kit's ICGx1 clock gate
+// ----------------------------------------------------------------------------
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
