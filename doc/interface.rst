@@ -179,17 +179,16 @@ treated as invalidating.
 
 .. table:: Snoop responses
 
-   =====================================================  ==============  =======================================
-   State of the snooped line                              Response        Effect
-   =====================================================  ==============  =======================================
-   a write entry has its GO and no WritePull yet  RspIFwdM        the data still leaves on the WritePull
-   in the page being walked, with its owned bit set       RspIHitSE       the owned bit is cleared and the line
-                                                                          is requested again
-   in the page being walked, owned bit clear              RspIHitI        a GO still outstanding for that line
-                                                                          does not set the owned bit
-   any other state (no entry, write entry before its GO,  RspIHitI        none
-   write entry after its WritePull)
-   =====================================================  ==============  =======================================
+   ===============================================================  ==========  =======================================
+   State of the snooped line                                        Response    Effect
+   ===============================================================  ==========  =======================================
+   a write entry has its GO and no WritePull yet                    RspIFwdM    the data still leaves on the WritePull
+   in the page being walked, with its owned bit set                 RspIHitSE   the owned bit is cleared and the line
+                                                                                is requested again
+   in the page being walked, owned bit clear                        RspIHitI    a GO still outstanding for that line
+                                                                                does not set the owned bit
+   any other (no entry, write entry before GO or after WritePull)   RspIHitI    none
+   ===============================================================  ==========  =======================================
 
 A snoop that matches both a write entry and an owned page line answers
 RspIFwdM and also clears the owned bit.
@@ -331,10 +330,14 @@ the host held none of the 64 lines at that cycle.
 The walker is given at least one D2H request slot in every eight core
 cycles. During a walk it holds at most 8 tracker entries, and DMA writes
 are held to at most TRACKER_DEPTH - 8 entries, so the walker always finds
-an entry. Without a walk, DMA writes can use every entry. With the host answering every request
-64 fabric cycles after it leaves the pins, a walk without interference takes
-8 round trips, about 530 fabric cycles, and the DMA write rate during it is
-at least 900 lines per 1000 fabric cycles.
+an entry. Without a walk, DMA writes can use every entry.
+
+With the host answering every request 64 fabric cycles after it leaves the
+pins, and no snoop or DMA write to the page, a walk takes eight round trips.
+From the first RdOwnNoData at the pins to the last GO at the pins it lasts
+about 530 fabric cycles with DMA idle, and at most 600 fabric cycles with
+DMA at full rate, when the walker issues only in its reserved slots. The DMA
+write rate during a walk is at least 900 lines per 1000 fabric cycles.
 
 6 Same address and same resource
 ================================
@@ -365,7 +368,9 @@ the allocation of its tracker entry to its retire.
    read against walker entry, same line         The read does not wait.
    credit exhaustion on any D2H channel         Messages wait in the bridge. Nothing is dropped, and the
                                                 AXI ready signals fall once the buffers are full.
-   write buffer, tracker or tag table full      The AXI ready signals fall until space is freed.
+   write resource full                          When the write buffer, the tracker, the tag table or the
+                                                byte-enable store (32 partial lines) is full, the AXI
+                                                ready signals fall until space is freed.
    ===========================================  ======================================================
 
 7 Resets
@@ -376,6 +381,7 @@ the allocation of its tracker entry to its retire.
 
 No port accepts a transfer while the logic behind it is in reset. The link
 outputs and the AXI and APB outputs are low while their domain is in reset.
+No reset starts a walk.
 
 .. table:: Effect of each reset alone
 
@@ -399,17 +405,24 @@ outputs and the AXI and APB outputs are low while their domain is in reset.
 7.2 Minimum lengths
 -------------------
 
+Each reset pin must stay low for at least the length below, which includes
+one cycle for sampling the pin. Every clock must run while any reset is
+asserted. The lengths are derived in the Sivash-DCB specification, section
+7.3.
+
 .. table:: Minimum reset lengths
 
    ===============  ===========================  =============================================================
    Reset            Minimum                      Reason
    ===============  ===========================  =============================================================
-   ``rst_core_n``   16 core cycles (14.2 ns)     three core cycles to be sampled, then at least two fabric
-                                                 edges for the fabric side to see it, then two fabric cycles
-                                                 to clear the crossing registers
-   ``rst_fab_n``    8 fabric cycles (14.2 ns)    three fabric cycles to be sampled, one for the core side to
-                                                 see it, and the skid buffers and crossing registers cleared
-   ``rst_apb_n``    4 ``pclk`` cycles (40 ns)    three cycles to be sampled and one to clear the handshakes
+   ``rst_core_n``   16 core cycles (14.2 ns)     the pclk side must see the core reset through its
+                                                 synchronizer, which takes more than one ``pclk`` period,
+                                                 and the fabric side must be reset before the core side
+                                                 leaves reset
+   ``rst_fab_n``    8 fabric cycles (14.2 ns)    one fabric edge resets the fabric side, and the core side
+                                                 sees the reset at its next edge
+   ``rst_apb_n``    4 ``pclk`` cycles (40 ns)    a handshake sent just before the reset must be acknowledged
+                                                 before the pclk side restarts from the acknowledge
    ===============  ===========================  =============================================================
 
 8 Scan

@@ -1,0 +1,82 @@
+=============
+Design review
+=============
+
+The plan of the block was reviewed once before any design work, against the
+requirements alone, by reviewers who had no part in it. Each finding was
+shown with a worked case and the plan was changed as listed. Rows 1 to 11
+are the findings of the Design review of the architecture plan, named by
+their titles, and row 12 is the point that it considered and left
+unchanged. Rows 13 to 15 were found later, when the plan was read again case
+by case against the interface specification. Each fix is part of the
+Sivash-DCB specification or of the Sivash-DCB interface specification.
+
+The findings, their fixes and the test or run that covers each are given
+below.
+
+.. table:: Findings
+
+   ===  ========================  ======================================  ========  ======================================  ============================
+   No.  Finding                   Failing case                            Severity  Fix, or reason for none                 Test or run
+   ===  ========================  ======================================  ========  ======================================  ============================
+   1    Tracker depth below       At a 64-cycle round trip an entry       high      ``TRACKER_DEPTH`` of 68 to 96, 72       ``+test=workload``
+        Little's law              lives 65 to 67 fabric cycles, so 64               planned. Entries above 63 keep their    (``write_lines_per_kcycle``)
+                                  entries carry only 955 to 985 writes              payload in flops, and the walker holds
+                                  per 1000 fabric cycles.                           at most 8.
+   2    H2D landing buffer too    Over a 6-cycle credit loop two credits  high      Four-line landing buffer and six H2D    ``+test=landing_buffer``
+        small for the credit      carry only 667 lines per 1000 fabric              data credits. A loop of at most 10
+        loop                      cycles, and four overflow a two-line              core cycles is an integration
+                                  buffer on a burst.                                requirement.
+   3    Gated control state       A CAM entry whose gate is closed        high      The clock-gate wrapper opens the gate   ``+test=reset_minimum`` on
+        misses its synchronous    during reset keeps a random valid bit,            while its domain's reset is asserted.   the netlists from random
+        reset                     so a read waits forever and a snoop                                                       start states
+                                  hits.
+   4    Core reset alone loses    Lines in flight at ``rst_core_n`` take  medium    ``rst_core_n`` also resets the link     ``+test=reset_alone``,
+        link credits and CQIDs    their credits along, and a GO from                layer. A response naming a free entry   ``+test=errors``
+                                  before the reset retires an entry that            is dropped and counted.
+                                  reused its CQID.
+   5    APB handshake parity      After an even number of control         medium    After either reset ends, the pclk side  ``+test=reset_alone``,
+        after one domain's reset  writes, ``rst_core_n`` alone leaves               sends every control word again.         ``+test=reset_sweep``
+                                  the core on defaults while APB reads
+                                  back the programmed value.
+   6    D2H request channel at    Full DMA takes every request slot, so   high      The walker gets at least one slot in    ``+test=page_walk``
+        full rate leaves no room  a page flip starves or takes an                   eight core cycles and at most 8
+        for a walk                unmeasured share.                                 entries. The flip time and the DMA
+                                                                                    rate during a flip are stated.
+   7    Payload SRAM port         Allocation, pull lookup and retire      high      The macro holds only retire fields,     ``+test=latency``
+        over-subscribed           made three accesses in two core                   written on one phase and read on the    (``pull_to_data_cycles``),
+                                  cycles, and a pull that met an                    other. Slot, byte-enable row and state  ``+test=workload``
+                                  allocation missed its 6-cycle budget.             are flops.
+   8    Same-line waits stall     A read behind a write to its line held  high      Four-entry blocked-read queue, R in     ``+test=same_line``
+        other traffic or reorder  other IDs for about 60 fabric cycles,             order for each ID, and each write
+        writes                    and three writes to one line could                chained behind the youngest write to
+                                  issue together.                                   its line.
+   9    Write rate counted where  Counting AXI acceptance over 2,000      medium    ``write_lines_per_kcycle`` counts D2H   ``+test=workload``,
+        the buffer hides a        fabric cycles lets the write buffer               data lines over at least 4,000 fabric   ``+test=long_round_trip``
+        shortfall                 hide a link side 10% short.                       cycles from steady occupancy.
+   10   Hold-buffer area near     Plain hold buffers for crossings,       medium    Budget of 7% with the kit's delay       hold-buffer area script on
+        its limit                 macro inputs and scan came to about               cells, and the fabric clock held        the final netlist, recorded
+                                  11.5% of the standard-cell area.                  within 20 ps of the core clock at the   in ``runs/``
+                                                                                    crossings, at the fast corner too.
+   11   Reset on every register   A reset on some 14,600 data flops adds  medium    Only control state is reset.            four-state simulation,
+        costs area and timing     a gate to each D path, about 1,270                                                        ``+test=reset_minimum`` from
+                                  µm², and a net of 19,000 loads.                                                           random start states
+   12   IR-drop limit shared      None shown.                             none      The block is flat and is signed off     sign-off IR-drop check
+        between levels                                                              alone at 3% from the parent grid's via
+        (considered without                                                         points, so the parent's share is the
+        change)                                                                     chip's budget.
+   13   Host takes back page      Line 0's walker entry is freed at its   high      Until done, snoops and DMA writes are   ``+test=page_walk``
+        lines before the walk is  GO, a later snoop or DMA ItoMWr to                compared with the page. A hit clears
+        done                      line 0 goes unnoticed, and DONE is                the owned bit and the line is
+                                  reported while the host holds it.                 requested again. Done needs all 64
+                                                                                    bits set.
+   14   Tracker entry reused      With the tracker full and a write       high      An entry is freed only after its        ``+test=same_line``
+        before its payload is     waiting, pulls on consecutive core                payload is read, and a slot and a
+        read                      cycles free an entry before its retire            byte-enable row only after their data
+                                  read, and B carries the new write's               is read for sending.
+                                  ID.
+   15   Link credits lost at the  The bridge and the link layer leave     high      Release difference of at most four      ``+test=reset_alone``
+        core reset's release      ``rst_core_n`` in different cycles,               core cycles, a hold-off of eight on
+                                  and credits from the first reach one              both sides, and credits accepted from
+                                  still in reset.                                   the first cycle out of reset.
+   ===  ========================  ======================================  ========  ======================================  ============================

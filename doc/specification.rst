@@ -1,0 +1,849 @@
+========================
+Sivash-DCB specification
+========================
+
+Sivash-DCB is the CXL.cache DMA and bias-flip bridge of a Type 2
+accelerator. It turns the accelerator's AXI4 DMA into host-coherent
+CXL.cache traffic on one x8 port, and moves 4 KB pages to device bias on
+request. The die holds two bridges, one for each port, so the block is
+hardened once as a flat ASAP7 layout of about 50,000 standard cells and nine
+SRAM macros, and is handed to chip integration as an L-shaped abstract.
+
+Everything seen at the ports and registers is given in the Sivash-DCB
+interface specification, which this document does not repeat. The targets
+are those of the Sivash-DCB implementation specification and are held in
+``signoff/sivash_dcb.limits.toml``. Figures marked as estimates rest on the
+first area estimate or on the typical-only SRAM models, and are replaced by
+measured ones as the runs in ``runs/`` report them.
+
+1 Function
+==========
+
+The AXI4 slave takes bursts of 64-byte beats and splits them into lines.
+Each read line is sent to the host as RdCurr and returns into a slot of the
+read buffer, from which it is released on R in AXI order for each ID. Each
+write line is stored in the write buffer and sent as ItoMWr when all its
+strobes are set, as WOWrInv with byte enables when some are clear, and as
+DirtyEvict when ``axi_awuser[0]`` marks it as an eviction from the
+accelerator's cache. The host answers a write with a GO and a write pull in
+either order. The line leaves on the pull, and the write retires once both
+have arrived.
+
+The request tracker holds the writes and the walker's requests from
+allocation to retire, with its line address in a CAM. A read or write to a
+line that has a write outstanding waits for that write, so the host sees the
+requests to one line in AXI order. The snoop responder compares each host
+snoop with the CAM and with the page being walked. The bias-flip walker
+sends RdOwnNoData for the 64 lines of a page and reports done once the device
+owns all of them.
+
+2 Names, modes and corners
+==========================
+
+One level is implemented, and its name is used for the top module, the
+sign-off configuration and the locked limits. The names are listed below.
+
+.. table:: Names
+
+   ==========================  ====================================================
+   Item                        Name
+   ==========================  ====================================================
+   level and top module        ``sivash_dcb``
+   sign-off configuration      ``signoff/sivash_dcb.toml``, which includes
+                               ``signoff/sivash_dcb.limits.toml``
+   modes                       ``func`` (functional), ``shift`` (scan shift, with
+                               all clock pins at 100 MHz)
+   clocks (SDC names, ports)   ``clk_core``, ``clk_fab``, ``pclk``
+   resets (active low)         ``rst_core_n``, ``rst_fab_n``, ``rst_apb_n``
+   ==========================  ====================================================
+
+The kit's three corners are used as follows. On-chip variation is taken as
+a 5% derate at all corners (section 12.1).
+
+.. table:: Corners
+
+   ======  ======  ===========  ==========================================
+   Corner  Supply  Temperature  Used for
+   ======  ======  ===========  ==========================================
+   SS      0.63 V  100 C        setup, hold, power and static IR drop
+   TT      0.70 V  25 C         typical figures, and the SRAM Liberty files
+   FF      0.77 V  0 C          hold
+   ======  ======  ===========  ==========================================
+
+Ports are grouped by interface under the prefixes below. The sign-off port
+budgets match on these prefixes, so no other port may start with one of
+them.
+
+.. table:: Port prefixes
+
+   ===============================  =========  ==============  ====================
+   Interface                        Prefix     Clock           Edge of the outline
+   ===============================  =========  ==============  ====================
+   D2H channels and their credits   ``d2h_``   ``clk_core``    notch south edge
+   H2D channels and their credits   ``h2d_``   ``clk_core``    notch west edge
+   AXI4 slave, five channels        ``axi_``   ``clk_fab``     south edge
+   APB slave and its interrupt      ``apb_``   ``pclk``        west edge
+   scan                             ``scan_``  clock of each   west edge
+                                               chain
+   ===============================  =========  ==============  ====================
+
+3 Clocks
+========
+
+The block has three clocks. Their frequencies and loads are given below.
+
+.. table:: Clocks
+
+   ============  =========  ========  ========================================================
+   Clock         Frequency  Period    Loads
+   ============  =========  ========  ========================================================
+   ``clk_core``  1125 MHz   0.889 ns  link interface, tracker, CAM, payload SRAM, snoop
+                                      responder, walker, both buffers, core side of the
+                                      crossings
+   ``clk_fab``   562.5 MHz  1.778 ns  AXI4 channel registers and skid buffers, fabric side of
+                                      the 2:1 crossing
+   ``pclk``      100 MHz    10 ns     APB slave, registers, pclk side of the APB crossing
+   ============  =========  ========  ========================================================
+
+3.1 Core and fabric clocks
+--------------------------
+
+``clk_fab`` is divided outside the block from the PLL that drives
+``clk_core``, and its rising edges lie within ±25 ps of every second
+``clk_core`` rising edge at the pins. The two clocks are timed together with
+no exception between them. A path from one to the other is therefore timed
+in one core period in both directions, which is the worst pairing of launch
+and capture edges. The phase error is added as inter-clock uncertainty on
+top of the uncertainty of each clock (section 12.1).
+
+The core side finds the fabric phase by sampling a ``clk_fab`` register that
+toggles in each fabric cycle. The result (``fab_phase``) tells the core
+units which of their two cycles starts a fabric cycle, and the buffer macros
+use it to alternate between write and read. The crossing registers of
+``fab_xing`` are kept together in a strip along the south edge, where the
+two clock trees are matched (section 12.3).
+
+3.2 APB clock
+-------------
+
+``pclk`` is asynchronous to both other clocks. Control words (the walk page
+and the walk start) cross to the core as quasi-static words qualified by a
+toggle. The core passes the toggle through a two-flop synchronizer
+(``dcb_sync``), takes the word and returns an acknowledge toggle. Status
+(busy, done and error events) crosses to ``pclk`` in the same way, and the
+core sends it again after each acknowledge, so the pclk copy follows the
+core without being asked.
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
+one core period (0.889 ns), with ``set_false_path -hold``. A word then
+settles at its destination at least one destination cycle before the
+synchronized toggle loads it. No clock group is used, because a clock group
+would also remove from timing any crossing path that lacks a synchronizer.
+
+After either ``rst_apb_n`` or ``rst_core_n`` ends, the pclk side sends all
+control words again, so the two copies agree whatever state the handshake was
+left in. The pclk side learns of a core reset by passing the core's reset
+through a two-flop synchronizer, and waits until it sees the core out of
+reset. No reset starts a walk, because each side in reset loads its copy of
+the start toggle from the other side rather than from a fixed value.
+
+3.3 Clock gating
+----------------
+
+Clocks are gated by the kit's integrated clock gates (``ICGx*``) inside one
+wrapper, ``dcb_clock_gate``. The test enable is tied to ``scan_en``. The
+wrapper also opens the gate while the synchronized reset of its domain is
+asserted, so gated control state sees its reset. The gated groups are the
+512-bit pipeline registers, the CAM entries, the byte-enable store and the
+read-slot tables.
+
+4 Units
+=======
+
+The units are listed below in build order, with their planned size. The
+tracker and CAM come first, once the protocol models of section 13.3 have
+run. The cell counts are estimates at 72 tracker entries.
+
+.. table:: Units
+
+   ===============  =========  ==============================================================  ======
+   Unit             Clock      Function                                                        Cells
+   ===============  =========  ==============================================================  ======
+   ``tracker``      core       ``TRACKER_DEPTH`` entries, address CAM (``cam``) in flops with  24,700
+                               a request and a snoop search port, same-line ordering,
+                               blocked-read queue, payload in the 64x28 SRAM, issue arbiter,
+                               GO and pull matching, retire
+   ``snoop_resp``   core       snoop decode, CAM and page match, response                      1,500
+   ``bias_walker``  core       RdOwnNoData for each line of a page, at most 8 outstanding,     800
+                               owned bits, done
+   ``wr_buf``       core       256 lines in four 256x128 macros, slot allocation, write port   5,000
+                               from AXI, read port for the write pull, D2H data sender
+   ``rd_buf``       core       256 lines in four 256x128 macros, a slot for each read line,    7,000
+                               four-line H2D data landing buffer, release in AXI order for
+                               each ID
+   ``link_if``      core       six credit-based channels, credit counters and credit return,   3,000
+                               pin registers
+   ``axi_slave``    fab        AW, W and AR skid buffers, burst split into lines, B and R      6,000
+                               order, full or partial line decode
+   ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500
+   ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200
+   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500
+                    core
+   wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer           500
+   total                                                                                       53,700
+   ===============  =========  ==============================================================  ======
+
+Reads hold no tracker entry. A RdCurr leaves no coherence state at the
+device, so the only state of a read is its slot in the read buffer, which
+the CQID names. A read searches the CAM. While a write to its line is
+outstanding it waits in the four-entry blocked-read queue until that write
+retires, and reads of other lines go on issuing. A write to a line that
+already has a write outstanding is allocated with a pointer to the youngest
+such entry, and issues only after that entry retires.
+
+The tracker holds ItoMWr, WOWrInv, DirtyEvict and the walker's RdOwnNoData,
+and the snoop responder matches only these entries. The byte enables of
+partial lines are held in a store of 32 rows of flops beside the tracker,
+because the buffer macros have no spare bits. An entry is freed only after
+its payload has been read at retire, and a write-buffer slot and a
+byte-enable row are freed only after their data has been read for sending.
+A write allocated in the same cycle would otherwise overwrite them.
+
+Each buffer's macros are single-port. The port alternates between write and
+read on the two core cycles of each fabric cycle, which gives each side one
+line per fabric cycle. Each bank stores 128 bits of each line, so the four
+banks of a buffer share one address.
+
+5 Pipeline budgets
+==================
+
+Two latencies are fixed by the Sivash-DCB implementation specification.
+The cycles of each are allotted below, counted in core cycles from the cycle
+in which the message is at the input pins.
+
+5.1 Write pull to first data
+----------------------------
+
+The first D2H data of a write pull leaves the pins at most 6 core cycles
+after the pull arrives, without contention. The cycles are used as follows.
+
+.. table:: Write pull to first D2H data
+
+   =====  =========================  ============================================================
+   Cycle  Stage                      Work
+   =====  =========================  ============================================================
+   0      pin register               The WritePull is at the H2D response pins and is captured
+                                     at the end of the cycle.
+   1      entry and slot lookup      The CQID selects the entry, whose flops give the
+                                     write-buffer slot, the byte-enable row and the state. The
+                                     response credit is returned.
+   2      wait for the read phase    In the worse alignment the buffer port is on its write
+                                     phase, and the slot address waits one cycle.
+   3      macro read                 The slot address is at the four banks, which read at the
+                                     end of the cycle.
+   4      macro output register      The 512 bits leave the banks about 240 ps after the edge
+                                     and are registered in the D2H data sender.
+   5      D2H data pin register      Payload, byte enables and the pull's UQID are registered
+                                     at the pins.
+   6      at the pins                The D2H data message leaves the block.
+   =====  =========================  ============================================================
+
+Cycle 4 is the tight one. The derated clock-to-output of the banks and the
+25 ps setup uncertainty leave about 600 ps for the wire to the sender and its
+setup. The write buffer and the sender therefore sit directly below the D2H
+pins, so the 512-bit path does not turn the notch corner (section 9).
+
+5.2 Snoop to response
+---------------------
+
+The response to a snoop leaves the pins at most 5 core cycles after the
+snoop arrives, with a response credit available. The cycles are used as
+follows.
+
+.. table:: Snoop to D2H response
+
+   =====  ================================  =====================================================
+   Cycle  Stage                             Work
+   =====  ================================  =====================================================
+   0      pin register                      The snoop is at the H2D request pins and is captured
+                                            at the end of the cycle.
+   1      CAM compare                       The address is compared with all entries and with
+                                            the walked page. An empty snoop queue is passed
+                                            through, and the request credit is returned.
+   2      entry state and response select   The match is combined with the entry state and the
+                                            owned bit, the response is chosen and the owned bit
+                                            is cleared.
+   3      response register                 Responses wait here in arrival order for a D2H
+                                            response credit.
+   4      D2H response pin register         The response and the snoop's UQID are registered at
+                                            the pins.
+   5      at the pins                       The response leaves the block.
+   =====  ================================  =====================================================
+
+In cycle 1 the snoop address fans out to 72 x 46 = 3,312 compare bits at
+the planned depth, all in one core period. The CAM is placed beside the
+notch corner, next to the H2D request pins (section 9).
+
+6 Throughput
+============
+
+The block moves one line per fabric cycle in each direction at once while
+the host answers each request within 64 fabric cycles at the pins. The
+sizes that this rate sets are derived below.
+
+6.1 Tracker depth
+-----------------
+
+A write entry lives from its allocation to its free. The host returns GO
+and write pull 64 fabric cycles after the request leaves the pins, and the
+entry adds the D2H request pin register, the H2D response pin register, the
+match and free cycle and the issue wait. An entry therefore lives at least
+65 fabric cycles, and 65 to 67 in steady traffic. By Little's law the
+entries in use are the arrival rate times the lifetime, so one write line
+per fabric cycle needs 65 to 67 entries.
+
+The depth is held at 68 or more to leave room for a pull that follows its GO
+by a few cycles. ``TRACKER_DEPTH`` is planned at 72, which keeps the full
+rate for lifetimes up to 72 fabric cycles, and is set at the first synthesis
+between 68 and 96 to come nearest to 50,000 cells. The Sivash-DCB
+implementation specification plans 64 entries and accepts 48 to 96. At 64
+entries the write rate falls to 955 to 985 lines per 1000 fabric cycles, so
+the depth is raised within the accepted range. The unit estimates of
+section 4 add up to about 53,700 cells at 72 entries, so the first synthesis
+may well set the depth to 68.
+
+The payload SRAM serves entries 0 to 63, and entries above 63 hold the same
+fields in flops. A partial line also holds one of the 32 byte-enable rows
+for about as long as its entry. At the full rate a partial share p of the
+write lines keeps about 65p rows busy, so the full rate holds while p is at
+most about one half, and a stream made only of partial lines runs at about
+490 lines per 1000 fabric cycles.
+
+6.2 Read slots
+--------------
+
+A read line holds a read-buffer slot from its RdCurr to its release on R,
+about 66 fabric cycles at this round trip. One read line per fabric cycle
+therefore keeps about 66 of the 256 slots busy, and the others absorb the
+R order between IDs.
+
+6.3 H2D data credits and landing buffer
+---------------------------------------
+
+H2D data can arrive on consecutive core cycles, but the read buffer's port
+takes one line per fabric cycle. Lines therefore pass through a landing
+buffer, and a credit is returned as each line leaves it. Let L be the
+credit loop in core cycles, from a credit leaving the bridge to the line
+that uses it arriving at the pins. The line spends two more cycles in the
+pin register and the landing buffer before its credit returns, so C credits
+carry at most C lines in each L + 2 core cycles. One line per fabric cycle
+needs C / (L + 2) of at least 1/2, so six credits cover a loop of up to
+10 core cycles. That loop is an integration requirement (Sivash-DCB
+integration notes, section 3.1).
+
+The landing buffer must hold a burst of all six credits. The lines land one
+per core cycle and leave one per fabric cycle. In the worse phase the first
+line leaves two cycles after it lands, and the occupancy after each of the
+six cycles is 1, 2, 2, 3, 3 and 4, so four lines are enough.
+
+6.4 D2H request channel
+-----------------------
+
+At the full DMA rate the D2H request channel carries a RdCurr and a write
+request in each fabric cycle, one message per core cycle, which is its full
+rate. The issue arbiter must issue on each core cycle with no bubble,
+and the link layer must give at least as many request credits as its credit
+loop is long in core cycles. The walker is given at least one request slot
+in every eight core cycles, so full-rate DMA cannot starve it. The channel
+is not widened, because the data channels, not the request headers, set the
+line rate.
+
+6.5 Page flip
+-------------
+
+A walk keeps at most 8 lines outstanding and needs eight rounds for its 64
+lines. After a GO reaches the pins, the walker's next request for that entry
+reaches the pins about 5 core cycles later (pin register, match and free,
+next request, issue, pin register). With a round trip R of 64 fabric
+cycles, each walker entry therefore carries one line per P = R + 2.5, about
+66.5 fabric cycles.
+
+With DMA idle, the first eight requests leave on consecutive core cycles,
+and the walk lasts from the first RdOwnNoData at the pins to the last GO at
+the pins about 7P + 3.5 + R, or 530 fabric cycles (0.94 µs).
+
+With DMA at full rate, the walker issues only in its reserved slot, once
+every eight core cycles (4 fabric cycles). An entry then issues again at the
+first slot after its turnaround, so P becomes 68 fabric cycles, and the
+first round is spread over 28 fabric cycles. The walk lasts about
+7 × 68 + 28 + 64 = 568 fabric cycles (1.01 µs). The bound of 600 fabric
+cycles in the Sivash-DCB interface specification, section 5, leaves about
+30 cycles for the turnaround estimate.
+
+During a walk the DMA writes may use at most ``TRACKER_DEPTH`` - 8 = 64
+entries, which carry 64/65 to 64/67 of the full rate, or 955 to 985 lines
+per 1000 fabric cycles. The walker also takes 8 request slots in each 136,
+one for each of its entries in a round of 68 fabric cycles, and leaves 128
+to DMA. That is about 940 reads and 940 writes per 1000 fabric cycles when
+the arbiter shares the slots evenly. The DMA write rate during a walk is
+therefore about 940 lines per 1000 fabric cycles, against the stated bound
+of 900. These walk figures are derived, and the ``page_walk`` run of the
+testbench measures them (section 13.2).
+
+7 Resets
+========
+
+7.1 Strategy
+------------
+
+Each reset pin is an asynchronous, active-low input, sampled by three plain
+flops in its clock (``dcb_reset_sync``). The synchronizer's output resets
+control state synchronously: valid bits, pointers, counters, credit counters
+and state machines. No asynchronous reset is used, because no scan flop of
+the kit has one.
+
+Data registers, CAM addresses, payload flops and the byte-enable store have
+no reset. A reset on each would add a gate to each data path, about 1,270
+µm² for some 14,600 flops, and a reset net of about 19,000 loads. Data is
+only used where a reset valid bit qualifies it, which the four-state
+simulation and the gate-level runs from random start states check.
+
+The fabric side is also held in reset while the core reset is asserted.
+``fab_xing`` registers the OR of the core reset and the fabric
+synchronizer's output on ``clk_fab``. The effect of each reset alone is given
+in the interface specification, section 7.1.
+
+7.2 Link layer release and hold-off
+-----------------------------------
+
+``rst_core_n`` also resets the link layer, which shares ``clk_core``, so both
+sides of each link channel restart with no credits and no outstanding CQID.
+The two sides sample the pin with separate synchronizers and can leave
+reset in different cycles. A credit that reaches a side still in reset is
+lost, and its channel then runs one credit short until the next reset, or
+deadlocks if all initial credits are lost.
+
+Integration therefore bounds the difference between the two releases at
+four core cycles. Each side waits eight core cycles after its release
+before it sends its first credit or message, and accepts credits from its
+first cycle out of reset. A credit from the side released first leaves it no
+sooner than eight cycles after that release, when the other side has been
+out of reset for at least four cycles. The four cycles of margin cover a
+synchronizer that resolves one cycle late on either side and the skew of the
+two reset trees.
+
+7.3 Minimum lengths
+-------------------
+
+A pin that is low for n + 1 cycles of its clock is sampled low at n or more
+consecutive edges, because the edge nearest each end of the pulse can fall
+inside the flop's setup and hold window. The reset inside the block is then
+asserted for at least n cycles. The three-flop latency moves the reset but
+does not shorten it. All clocks must run while any reset is asserted.
+
+``rst_core_n`` must clear the following.
+
+1. The core control state, which needs one ``clk_core`` edge. Gated state
+   gets that edge because the wrapper opens its gate.
+2. The fabric side. The core reset reaches the fabric reset register at the
+   next ``clk_fab`` edge, at most 2 core cycles later, and the fabric control
+   state is reset at the following one, 2 core cycles after that. The core
+   side must stay in reset until then, or it could take a line that the
+   fabric side is about to abandon. This needs 4 core cycles.
+3. The pclk side, which must see the core reset to send its control words
+   again. Its two-flop synchronizer catches a level for certain only if the
+   level lasts longer than one ``pclk`` period and the flop's setup and hold
+   window. This needs 12 core cycles (10.7 ns), which leaves 0.7 ns for the
+   window and for the skew between the reset's two edges.
+
+The core reset must therefore be asserted for at least 12 core cycles inside
+the block, and 13 at the pin (11.6 ns).
+
+``rst_fab_n`` must clear the following.
+
+1. The fabric control state, skid buffers and the fabric side of the
+   crossing, which need one ``clk_fab`` edge.
+2. The core side, which must see the fabric reset to mark the transactions
+   then outstanding, so that its B or R is dropped. The fabric reset crosses
+   as a synchronous path and is captured at the next ``clk_core`` edge. One
+   fabric cycle of reset gives the core two edges.
+
+The fabric reset must therefore be asserted for at least one fabric cycle
+inside the block, and two at the pin (3.6 ns).
+
+``rst_apb_n`` must clear the following.
+
+1. The pclk control state, which needs one ``pclk`` edge.
+2. The control handshake. A request toggle sent at the last edge before the
+   reset takes effect is still taken by the core. Its synchronizer passes the
+   toggle within three core cycles, and the acknowledge toggles one cycle
+   later, 3.6 ns after the request. The acknowledge is caught cleanly by the
+   first stage of the pclk synchronizer at the next ``pclk`` edge, and leaves
+   the second stage one edge later. The pclk side restarts its handshake from
+   the acknowledge that it holds at the last reset edge, so that edge must be
+   the third of the reset.
+3. The status handshake, which restarts by itself because the core sends its
+   status again after each acknowledge.
+
+The APB reset must therefore be asserted for at least three ``pclk`` cycles
+inside the block, and four at the pin (40 ns).
+
+The derived lengths are compared with the minimums of the interface
+specification, section 7.2, below. The APB reset's minimum has no margin, so
+the pclk side must restart from the acknowledge as item 2 describes.
+
+.. table:: Reset lengths
+
+   ==============  ================  ================  ================  ========
+   Reset           Inside the block  At the pin        Stated minimum    Margin
+   ==============  ================  ================  ================  ========
+   ``rst_core_n``  12 core cycles    13 core cycles    16 core cycles    3 cycles
+   ``rst_fab_n``   1 fabric cycle    2 fabric cycles   8 fabric cycles   6 cycles
+   ``rst_apb_n``   3 pclk cycles     4 pclk cycles     4 pclk cycles     none
+   ==============  ================  ================  ================  ========
+
+When several resets are asserted together, each must still meet its
+minimum, and the pclk side restarts once it sees the core out of reset.
+
+8 Memories
+==========
+
+The nine macros are the kit's fakeram models. Their Liberty files are
+typical only, so they are derated by 10%, and all figures that rest on
+them are estimates. The macros and their Liberty figures are listed below.
+
+.. table:: Macros
+
+   ===========================  ===================  ============  ==========  ======  ======
+   Instances                    Macro                Size (µm)     Clock to    Setup   Hold
+                                                                   output
+   ===========================  ===================  ============  ==========  ======  ======
+   ``u_wr_buf.u_bank[0..3]``    ``fakeram_256x128``  16.72 x 84.0  218 ps      50 ps   50 ps
+   ``u_rd_buf.u_bank[0..3]``    ``fakeram_256x128``  16.72 x 84.0  218 ps      50 ps   50 ps
+   ``u_tracker.u_payload``      ``fakeram7_64x28``   14.63 x 6.0   218 ps      50 ps   50 ps
+   ===========================  ===================  ============  ==========  ======  ======
+
+With the derate, the clock to output is 240 ps late and 196 ps early, and
+setup and hold are 55 ps each. The macros take 11,324 µm² in all.
+
+All signal pins of both macros are on M4 along the left edge. A macro is
+placed in R0 or MX with its logic to the west, or in MY or R180 with its
+logic to the east. It is never turned by 90 degrees, because its M4 pins
+would then leave against the preferred direction of M4. The supply pins are
+M4 stripes across the whole macro.
+
+Both macros have behavioural models written for the block in ``tb/models/``,
+in which a write replaces the word and the read port shows the word from
+before the write. The kit's 256x128 model ORs each write into the stored
+word, and its 64x28 model is an empty stub. The kit's 256x128 model also
+makes the output unknown while the macro is not enabled, so the RTL takes
+read data only in the cycle after the read.
+
+The payload SRAM is single-port as well. It holds only the fields that an
+entry needs at retire (AXI ID, burst tag and last-line flag). They are
+written at allocation on the fabric phase and read once at retire on the
+other phase. The write-buffer slot, the byte-enable row and the entry state
+stay in flops, because the write pull cannot wait for the macro.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a square of side S. The link layer's retry buffer fills the
+northeast quarter, and the bridge fills the other three quarters in an L.
+The notch holds no cell, wire, via or supply strap of the block.
+
+At the start of placement the standard cells and macros must fill 53% of the
+L, whose area is three quarters of S². With A\ :sub:`c` the standard-cell
+area and A\ :sub:`m` the macro area, S follows from
+0.53 × 0.75 × S² = A\ :sub:`c` + A\ :sub:`m`. The first estimate takes
+A\ :sub:`c` = 9,500 µm² at 72 tracker entries and A\ :sub:`m` = 11,324 µm²,
+which gives S² = 52,390 µm² and S of about 229 µm. Each quarter is then a
+square of about 114.5 µm, and the macros fill 29% of the L. S is fixed at
+RTL freeze from the synthesized area and joins the locked limits then, so
+229 µm is an estimate.
+
+A quarter holds the four macros of one buffer standing side by side as two
+facing pairs. They take 66.9 µm of its width and 84.0 µm of its height, and
+leave strips of about 30 µm above and below for the logic of the table in
+section 9.2.
+
+9.2 Regions
+-----------
+
+The regions follow the data flow. The write path enters at the south edge
+and leaves at the notch's south edge directly above it, so the 512-bit write
+pull does not turn the notch corner. The read path enters at the notch's
+west edge and leaves at the south edge. The regions are given below.
+
+.. table:: Regions
+
+   =====================================  ============================================================
+   Region                                 Contents
+   =====================================  ============================================================
+   southeast quarter                      write buffer as two facing pairs of macros, the write-side
+                                          AXI logic below them and the D2H data sender above them
+   northwest quarter                      read buffer as two facing pairs of macros, with the H2D data
+                                          landing buffer to their east
+   southwest quarter, northeast part      tracker, CAM, payload SRAM, snoop responder and walker,
+                                          beside the notch corner
+   southwest quarter, south and west      read-side AXI logic, the read release path, the APB slave and
+   parts                                  its crossing
+   strip along the south edge             2:1 crossing registers, kept together
+   =====================================  ============================================================
+
+9.3 Pins and layers
+-------------------
+
+On each notch edge the pins run from the notch corner outward, with the
+request and response channels next to the corner and the data channel
+beyond them. On the south edge the AR and R channels lie under the southwest
+quarter and the AW, W and B channels under the southeast quarter, with
+``clk_core`` and ``clk_fab`` next to each other at the middle. ``pclk``, the
+resets, the APB slave and the scan ports enter on the west edge. The full
+order is given in the Sivash-DCB integration notes, section 1.
+
+Pins on a vertical edge are on M4 and M6, and pins on a horizontal edge are
+on M5 and M7, clear of the M7 supply straps. At S = 229 µm the densest edge
+(the notch's south edge, 669 pins) gives each layer a pin every 0.34 µm,
+more than five tracks. Signals route on M1 to M7.
+
+10 Power grid
+=============
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the logic and over
+each macro, and straps on M7 that are the block's supply pins. The M5 straps
+over a macro connect to its M4 supply stripes. The parent grid feeds the M7
+straps at its via points, which the sign-off configuration lists as the
+sources for the IR-drop analysis.
+
+The static drop of each rail must stay within 3% of the supply at the slow
+corner, 18.9 mV at 0.63 V. The analysis takes 1.6 mW for each 256x128 macro
+and 0.3 mW for the 64x28, 13.1 mW or about 21 mA in all, and the power of the
+standard cells from the activity of the workload run. The block is flat and
+is signed off alone at 3%, so the parent's drop falls in the chip's
+budget.
+
+11 Scan
+=======
+
+All registers are on scan chains. The 20 chains are split by domain, 16 on
+``clk_core``, 3 on ``clk_fab`` and 1 on ``pclk``, in the port order of the
+interface specification, section 8. No chain crosses a domain, so no lockup
+latch is needed. The chains are balanced within each domain and are
+stitched by location after the first global placement.
+
+No chain ends on the first stage of a synchronizer, because the last flop of
+a chain drives the long wire to its ``scan_out`` pin and the first stage
+needs a short, lightly loaded output to resolve. ``scan_en`` is driven by a
+separate buffer tree, and in the shift mode all clock pins run at 100 MHz.
+
+12 Timing budgets
+=================
+
+12.1 Uncertainty and derates
+----------------------------
+
+The clock uncertainties of the targets are listed below. Between
+``clk_core`` and ``clk_fab`` the phase error of 25 ps is added to the
+capturing clock's setup uncertainty and to the hold uncertainty. The shift
+mode uses the same values at 100 MHz.
+
+.. table:: Clock uncertainty
+
+   =============================  ======  =====  ======================================
+   Clock or pair                  Setup   Hold   Note
+   =============================  ======  =====  ======================================
+   ``clk_core``                   25 ps   10 ps
+   ``clk_fab``                    50 ps   10 ps
+   ``pclk``                       300 ps  10 ps
+   ``clk_core`` to ``clk_fab``    75 ps   35 ps  fabric setup and hold plus 25 ps
+   ``clk_fab`` to ``clk_core``    50 ps   35 ps  core setup and hold plus 25 ps
+   =============================  ======  =====  ======================================
+
+Cells and nets are derated by 5%, early and late, at all corners. The SRAM
+macros are derated by 10%, because their only Liberty is typical.
+
+12.2 Port delays
+----------------
+
+The port delays of the targets are listed below, with the time that each
+leaves inside the block after the setup uncertainty. Link and AXI inputs
+are captured by registers near their pins, and their outputs are driven by
+registers. Port delays count from the mean clock arrival at the registers.
+
+.. table:: Port delays
+
+   ========================  ============  =============  =====  ===========
+   Ports                     Clock         Input, output  Share  Left inside
+   ========================  ============  =============  =====  ===========
+   ``d2h_*``, ``h2d_*``      ``clk_core``  355 ps         40%    509 ps
+   ``axi_*``                 ``clk_fab``   889 ps         50%    839 ps
+   ``apb_*``                 ``pclk``      5 ns           50%    4.7 ns
+   ========================  ============  =============  =====  ===========
+
+The link layer is adjacent to the notch edges, which allows 40% of the core
+period outside. The NoC router is far from the south edge, which takes half
+the fabric period.
+
+12.3 Clock trees
+----------------
+
+``clk_core`` is built first as a balanced tree from its pin to the centre of
+its registers. ``clk_fab`` is built second, and its root is delayed so that
+its arrival at the crossing registers lies within 20 ps of that of
+``clk_core``, at the slow and at the fast corner. Each tree meets 350 ps of
+insertion delay and 80 ps of skew at the slow corner. The SRAM clock pins
+hang on the register tree, not on a separate tree.
+
+12.4 Hold
+---------
+
+Hold repair is budgeted at 7% of the standard-cell area, against the limit
+of 10%. With plain buffers the three known costs came to about 11.5%
+(Design review, row 10). Hold is repaired with the kit's delay cells
+``HB1xp67`` to ``HB4xp67`` instead. At the fast corner and light load
+``HB4xp67`` gives about 40 ps for 0.102 µm², and ``BUFx2`` about 14 ps for
+0.073 µm², so a delay cell gives about twice a buffer's delay for its area.
+The estimate is given below.
+
+.. table:: Hold repair estimate
+
+   ===============  =========  =========  ==================================  ========
+   Source           Endpoints  Shortfall  Cells for each endpoint             Area
+   ===============  =========  =========  ==================================  ========
+   2:1 crossings    1,300      40 ps      one ``HB4xp67``                     133 µm²
+   macro inputs     1,150      55 ps      one ``HB4xp67``, one ``HB1xp67``    184 µm²
+   scan shift       many       small      delay cells in place of about       190 µm²
+                                          5,200 buffers
+   total                                                                      510 µm²
+   ===============  =========  =========  ==================================  ========
+
+The total is about 5.4% of the first area estimate of 9,500 µm², inside the
+budget of 665 µm². It is an estimate, and the hold-buffer area script
+measures the real share on the final netlist.
+
+13 Verification
+===============
+
+13.1 Reference model
+--------------------
+
+A reference model in Python (``model/dcb_model.py``) is written from the
+interface specification before the RTL. It holds the tracker, the buffers,
+the walker and the ordering rules at the level of transactions, and gives
+the messages, responses and register values that the ports must show for a
+list of AXI transfers, host answers and snoops. Where the interface
+specification leaves an order free, the model accepts any allowed order.
+The cases in ``tests/cases/`` are checked against it.
+
+13.2 Testbench
+--------------
+
+The self-checking testbench (``tb/sivash_dcb_tb.sv``) is written from the
+interface specification by an engineer other than the RTL's author. Its
+host model answers each request at the pins after a set delay, 64 fabric
+cycles for GO and write pull in the workload, and other runs vary the delay
+and the order of GO and pull. Its link model holds the credits of the D2H
+channels and closes the H2D data credit loop in a set number of cycles. The
+runs are chosen by ``+test=`` and are listed below. Sign-off allows at most
+twelve runs, which must finish within 40 seconds together.
+
+.. table:: Testbench runs
+
+   =========================  ===============================================================
+   Run                        Content
+   =========================  ===============================================================
+   ``+test=workload``         Reads and writes at full rate with a round trip of 64 fabric
+                              cycles, a tenth of the write lines partial and a tenth
+                              evictions, and snoops. Prints the throughput figures and the
+                              snoop figure, and gives the activity for power.
+   ``+test=latency``          Write pulls without contention, with the GO before, after and
+                              beside the pull, and snoops against each entry state. Prints
+                              the pull figure.
+   ``+test=long_round_trip``  Full traffic at a round trip too long for the tracker depth,
+                              which must fall short of the full rate.
+   ``+test=landing_buffer``   Full traffic at an H2D data credit loop of 10 core cycles, six
+                              H2D data lines on consecutive core cycles, and D2H credits
+                              held back.
+   ``+test=same_line``        The ordering rules on one line, the blocked-read queue, and
+                              pulls on consecutive cycles with a full tracker.
+   ``+test=page_walk``        Walks on an idle bridge and under full DMA, with snoops and
+                              DMA writes to lines that the walker has passed.
+   ``+test=errors``           Responses and data that are dropped and counted, unsupported
+                              bursts, partial lines and the register decode.
+   ``+test=reset_alone``      Each reset alone in mid-traffic and after control writes of
+                              either parity, with the link layer leaving reset up to four
+                              cycles before or after the bridge.
+   ``+test=reset_minimum``    All resets together at their minimum lengths from a random
+                              start, with accesses waiting from the first cycle.
+   ``+test=reset_sweep``      Each reset placed in each cycle of a transfer between clocks.
+   ``+test=random``           Random reads, writes, snoops and walks on a few lines.
+   =========================  ===============================================================
+
+The figures below are printed as ``FIGURE`` lines. Sign-off takes the
+throughput figures from the workload run and the latency figures as the
+largest over all runs, and holds them to the goals of
+``signoff/sivash_dcb.limits.toml``.
+
+.. table:: Figures printed by the testbench
+
+   ===========================  =========================================================  ==========
+   FIGURE line                  Meaning                                                    Bound
+   ===========================  =========================================================  ==========
+   ``write_lines_per_kcycle``   write lines sent on D2H data per 1000 fabric cycles, with  at least
+                                AXI W accepting at the same rate and reads running, over   1000
+                                at least 4,000 fabric cycles from the point where the
+                                write buffer's occupancy is steady
+   ``read_lines_per_kcycle``    read lines returned on R per 1000 fabric cycles, over the  at least
+                                same window                                                1000
+   ``pull_to_data_cycles``      longest write pull to first D2H data in core cycles,       at most 6
+                                printed only by the run without contention
+   ``snoop_response_cycles``    longest snoop to D2H response in core cycles, over the     at most 5
+                                snoops of the run that found a response credit
+   ===========================  =========================================================  ==========
+
+Each run also fails by itself when a bound that it checks is missed, such
+as the shortfall of the long round trip or the walk bounds of the interface
+specification, section 5. Sign-off repeats each run on the synthesized and
+on the final netlist, from random start states.
+
+13.3 Protocol models
+--------------------
+
+The protocol is model-checked in Murphi before the tracker RTL is written.
+``make model`` runs two models from ``murphi/`` with rumur, whose C output is
+compiled with ``-O2 -mcx16``. They run outside CI, and each must finish
+within five minutes. A model that takes longer is cut down, and section 14
+says what it leaves out.
+
+The message model holds the tracker, snoop responder, walker and host, and
+exchanges the link messages at the smallest size at which requests collide.
+A message that its receiver's state does not expect is an error. The
+pipeline model holds the tracker pipeline cycle by cycle, with all its
+tables and only the stalls and bypasses that this specification states. Both
+check ownership, data, order and freedom from deadlock. Each counterexample
+becomes a case of the testbench.
+
+13.4 Sign-off
+-------------
+
+The sign-off command runs all checks of ``signoff/sivash_dcb.toml``. CI runs
+its lock, design and bench checks, with mutants once the testbench passes and
+coverage from RTL freeze on, the flow through global placement with an
+equivalence check of its last netlist against the RTL, and the early check on
+the placed design. ``make signoff`` rebuilds the block from a clean checkout
+to GDS and runs the whole sign-off. The project's scripts add a scan
+shift simulation through each chain, a short four-state simulation in which
+no control output is unknown after reset, the hold-buffer area on the final
+netlist, and a check of the placed design against the floorplan and scan
+rules of sections 9 and 11. A target that is not met yet stands in
+``signoff/pending`` with its figure.
+
+14 Decisions
+============
+
+The protocol models have not reported yet, and each decision that they force
+will be entered here with the counterexample that led to it.
