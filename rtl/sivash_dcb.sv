@@ -228,6 +228,7 @@ module sivash_dcb
   logic [LINE_ADDR_W-1:0] walk_req_addr;
   logic                   walk_go_valid;
   logic [LINE_ADDR_W-1:0] walk_go_addr;
+  logic                   walk_go_lost;
 
   logic                   write_alloc_valid;
   logic [LINE_ADDR_W-1:0] write_alloc_addr;
@@ -501,6 +502,7 @@ module sivash_dcb
     .walk_req_addr        (walk_req_addr),
     .walk_go_valid        (walk_go_valid),
     .walk_go_addr         (walk_go_addr),
+    .walk_go_lost         (walk_go_lost),
     .walk_active          (walk_busy),
     .write_alloc_valid    (write_alloc_valid),
     .write_alloc_addr     (write_alloc_addr),
@@ -559,6 +561,7 @@ module sivash_dcb
     .walk_req_addr        (walk_req_addr),
     .walk_go_valid        (walk_go_valid),
     .walk_go_addr         (walk_go_addr),
+    .walk_go_lost         (walk_go_lost),
     .write_alloc_valid    (write_alloc_valid),
     .write_alloc_addr     (write_alloc_addr),
     .page_check_valid     (page_check_valid),
