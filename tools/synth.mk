@@ -17,6 +17,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* 
 define synthesize
 	mkdir -p $(dir $@) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	SYNTH_OUT_DIR=$(dir $@) \
+	SYNTH_STAGES_DIR=$(FLOW_BUILD)/stages \
 	SYNTH_REPORT_DIR=$(FLOW_BUILD)/reports \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" \

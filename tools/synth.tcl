@@ -35,7 +35,8 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES_DIR)
 
 # Reports
 report_results                > $report_dir/synth_results.txt
