@@ -67,10 +67,12 @@ bridge and inside the link layer may differ by at most four core cycles, so
 no credit is sent to a side that is still in reset. The bridge sends its
 initial credits as consecutive pulses once the eight cycles have passed.
 
-The credit loop (a credit sent by the bridge, the link layer's message that
-uses it, its arrival at the bridge's pin) must close within 10 core cycles
-for the H2D data channel, which gives one line per fabric cycle with six
-credits.
+The link layer's part of the H2D data credit loop, from the cycle in which
+a credit pulse is at the bridge's pin to the cycle in which the data message
+that uses it is at the pins, must be at most 10 core cycles. The bridge's
+part, from a line at the pins to its credit pulse at the pin, is 2 core
+cycles while the read buffer takes one line per fabric cycle, so six
+credits carry one line per fabric cycle.
 
 2.2 Ports
 ---------
@@ -264,8 +266,12 @@ each ID, and in any order between IDs. RLAST is set on the last beat of
 each burst.
 
 The slave accepts at most one AW, one W and one AR transfer in each fabric
-cycle. At most 64 write bursts and 256 read lines can be outstanding; the
-write buffer holds 256 lines. Beyond these limits the ready signals stay low.
+cycle. At most 64 write bursts can be outstanding from AW to B, and the
+write buffer holds 256 lines. The read buffer holds 256 lines, one per read
+line from its RdCurr to its beat on R. The slave splits one read burst at a
+time and holds two more AR transfers, so the lines of accepted bursts wait
+in the slave while no slot is free, and ``axi_arready`` falls while both
+AR places are taken. Beyond these limits the ready signals stay low.
 
 4 APB slave and registers
 =========================

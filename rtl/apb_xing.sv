@@ -22,7 +22,7 @@ module apb_xing
   output logic                   core_walk_start,
   input  logic                   core_walk_busy,
   input  logic                   core_walk_done,
-  input  logic                   core_error_event
+  input  logic [1:0]             core_error_event
 );
 
   // ==========================================================================
@@ -261,13 +261,19 @@ module apb_xing
   // ==========================================================================
   // Core side: error count
   // ==========================================================================
+  // Two sources can drop a message in the same cycle, and each counts
   logic [15:0] error_count;
+  logic [1:0]  error_increment;
+  logic [16:0] error_sum;
+
+  assign error_increment = {1'b0, core_error_event[0]} + {1'b0, core_error_event[1]};
+  assign error_sum       = {1'b0, error_count} + {15'd0, error_increment};
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       error_count <= '0;
-    end else if (core_error_event && error_count != 16'hFFFF) begin
-      error_count <= error_count + 16'd1;
+    end else if (|core_error_event) begin
+      error_count <= error_sum[16] ? 16'hFFFF : error_sum[15:0];
     end
   end
 

@@ -287,9 +287,9 @@ module sivash_dcb
   logic [PAGE_ADDR_W-1:0] walk_page;
   logic                   walk_busy;
   logic                   walk_done;
-  logic                   error_event;
+  logic [1:0]             error_event;
 
-  assign error_event = response_error | read_data_error;
+  assign error_event = {response_error, read_data_error};
 
   // ==========================================================================
   // Fabric domain
