@@ -15,8 +15,8 @@ package dcb_pkg;
   localparam int BLOCKED_READS  = 4;
   localparam int WALK_LINES     = 64;
   localparam int WALK_OUTSTANDING = 8;
-  localparam int BE_ROWS        = 32;
-  localparam int BE_ROW_W       = 5;
+  localparam int BE_ROWS        = 64;
+  localparam int BE_ROW_W       = 6;
 
   // Widths
   localparam int LINE_ADDR_W    = 46;
