@@ -385,8 +385,10 @@ the allocation of its tracker entry to its retire.
 7.1 Each reset alone
 --------------------
 
-No port accepts a transfer while the logic behind it is in reset. The link
-outputs and the AXI and APB outputs are low while their domain is in reset.
+No port accepts a transfer while the logic behind it is in reset. The
+valid, ready and credit outputs of the link, AXI and APB ports, and
+``apb_irq``, are low while their domain is in reset. Data, address and
+identifier outputs have no reset value.
 No reset starts a walk.
 
 .. table:: Effect of each reset alone
