@@ -19,14 +19,14 @@ below.
    ===  ========================  ======================================  ========  ======================================  ============================
    No.  Finding                   Failing case                            Severity  Fix, or reason for none                 Test or run
    ===  ========================  ======================================  ========  ======================================  ============================
-   1    Tracker depth below       At a 64-cycle round trip an entry       high      ``TRACKER_DEPTH`` of 68 to 96, 72       ``+test=workload``
-        Little's law              lives 65 to 67 fabric cycles, so 64               planned. Entries above 63 keep their    (``write_lines_per_kcycle``)
-                                  entries carry only 955 to 985 writes              payload in flops, and the walker holds
-                                  per 1000 fabric cycles.                           at most 8.
+   1    Tracker depth below       At a 64-cycle round trip an entry       high      ``TRACKER_DEPTH`` of 72, kept at the    ``+test=workload``
+        Little's law              lives 65 to 67 fabric cycles, so 64               first synthesis. Entries above 63 keep  (``write_lines_per_kcycle``)
+                                  entries carry only 955 to 985 writes              their payload in flops, and the walker
+                                  per 1000 fabric cycles.                           holds at most 8.
    2    H2D landing buffer too    Over a 6-cycle credit loop two credits  high      Four-line landing buffer and six H2D    ``+test=landing_buffer``
-        small for the credit      carry only 667 lines per 1000 fabric              data credits. A loop of at most 10
-        loop                      cycles, and four overflow a two-line              core cycles is an integration
-                                  buffer on a burst.                                requirement.
+        small for the credit      carry only 667 lines per 1000 fabric              data credits. The link layer's part of
+        loop                      cycles, and four overflow a two-line              the loop, at most 10 core cycles, is
+                                  buffer on a burst.                                an integration requirement.
    3    Gated control state       A CAM entry whose gate is closed        high      The clock-gate wrapper opens the gate   ``+test=reset_minimum`` on
         misses its synchronous    during reset keeps a random valid bit,            while its domain's reset is asserted.   the netlists from random
         reset                     so a read waits forever and a snoop                                                       start states
@@ -70,11 +70,11 @@ below.
         done                      line 0 goes unnoticed, and DONE is                the owned bit and the line is
                                   reported while the host holds it.                 requested again. Done needs all 64
                                                                                     bits set.
-   14   Tracker entry reused      With the tracker full and a write       high      An entry is freed only after its        ``+test=same_line``
-        before its payload is     waiting, pulls on consecutive core                payload is read, and a slot and a
-        read                      cycles free an entry before its retire            byte-enable row only after their data
-                                  read, and B carries the new write's               is read for sending.
-                                  ID.
+   14   Tracker entry reused      With the tracker full and a write       high      An entry is freed in the cycle of its   ``+test=same_line``
+        before its payload is     waiting, pulls on consecutive core                retire read, a slot once its data is
+        read                      cycles free an entry before its retire            read for sending, and a byte-enable
+                                  read, and B carries the new write's               row when its bytes are loaded into the
+                                  ID.                                               pull command.
    15   Link credits lost at the  The bridge and the link layer leave     high      Release difference of at most four      ``+test=reset_alone``
         core reset's release      ``rst_core_n`` in different cycles,               core cycles, a hold-off of eight on
                                   and credits from the first reach one              both sides, and credits accepted from

@@ -15,9 +15,9 @@ derivations behind the figures here in the Sivash-DCB specification.
 ==================
 
 The outline is a square of side S with its northeast quarter cut away. S is
-about 229 µm in the first estimate and is fixed at RTL freeze from the
-synthesized area. The corners of the L are given below, from the
-southwest corner of the bounding square.
+258.12 µm in the current layout, at a starting utilization of 53%, and is
+fixed at RTL freeze from the synthesized area. The corners of the L are
+given below, from the southwest corner of the bounding square.
 
 .. table:: Corners of the outline
 
@@ -88,10 +88,12 @@ minimum of the interface specification, section 7.2.
 -----------
 
 The bridge advertises six H2D data credits and returns a credit as each
-line leaves its four-line landing buffer. For one line per fabric cycle, the
-credit loop of the H2D data channel must close within 10 core cycles. The
-loop runs from a credit pulse leaving the bridge's pin, through the link
-layer's message that uses it, to that message at the bridge's pin.
+line leaves its four-line landing buffer. The link layer's part of the
+credit loop runs from the cycle in which a credit pulse is at the bridge's
+pin to the cycle in which the data message that uses it is at the pins,
+and must be at most 10 core cycles. The bridge's part adds 2 core cycles, so
+each credit comes back within 12 core cycles (six fabric cycles) and the six
+credits carry one line per fabric cycle.
 
 In the other direction the link layer must advertise enough D2H credits to
 cover its credit loop at each channel's rate. The request channel
@@ -116,6 +118,24 @@ than the release difference, so no credit is sent to a side that is still
 in reset, where it would be lost for good. The four cycles between the two
 cover a synchronizer that resolves one cycle late on either side and the
 skew of the reset trees.
+
+3.3 Host ordering
+-----------------
+
+The bridge relies on two rules of the host, which the protocol models of
+the Sivash-DCB specification showed to be needed.
+
+GO is the host's ordering point. From the GO of a write until the data of
+that write has arrived, the host sends no read data and no GO for any other
+request to the same line. The bridge retires a write as soon as its line is
+handed to the D2H data sender, and a RdCurr that waited for the write is
+sent then. Without this rule the RdCurr can overtake write data that is
+still in the bridge, and the read returns the old line.
+
+The host sends no GO for a line while its own snoop to that line is
+unanswered. Otherwise a late RspIHitI can take back a line that the GO has
+just granted to the walker, and DONE can be reported while the host holds
+a line of the page.
 
 4 AXI interconnect
 ==================

@@ -164,6 +164,11 @@ been handed to the D2H data sender, from which it always leaves. Without
 contention, the D2H data message leaves the pins at most 6 core cycles
 after the cycle in which the WritePull is at the pins.
 
+The entry of a retired write can be allocated again at once, so its CQID
+can name a new request while the data of the retired write still waits in
+the bridge for a D2H data credit. A D2H data message is matched to its
+write by its UQID, never by a CQID.
+
 A response is dropped and counted in ``ERROR_COUNT`` when its CQID names a
 read slot or a free entry, when it is a WritePull for a walk entry, a second
 GO or a second WritePull for one entry, or has opcode 2 or 3. H2D data is
@@ -179,18 +184,24 @@ cycles after the cycle in which the snoop is at the pins. Responses leave
 in the order in which their snoops arrived. All three snoop opcodes are
 treated as invalidating.
 
+A snoop is answered from the state of its line in the cycle in which it is
+searched. Without a response credit, a snoop can wait in the snoop queue,
+and a GO, a WritePull or an allocation that arrives in the meantime changes
+its answer. The answers are given below.
+
 .. table:: Snoop responses
 
-   ===============================================================  ==========  =======================================
-   State of the snooped line                                        Response    Effect
-   ===============================================================  ==========  =======================================
+   ===============================================================  ==========  ==========================================
+   State of the snooped line when it is searched                    Response    Effect
+   ===============================================================  ==========  ==========================================
    a write entry has its GO and no WritePull yet                    RspIFwdM    the data still leaves on the WritePull
    in the page being walked, with its owned bit set                 RspIHitSE   the owned bit is cleared and the line
                                                                                 is requested again
-   in the page being walked, owned bit clear                        RspIHitI    a GO still outstanding for that line
-                                                                                does not set the owned bit
+   in the page being walked, owned bit clear                        RspIHitI    a walk request of that line that is
+                                                                                outstanding, sent or not, becomes stale
+                                                                                (section 5)
    any other (no entry, write entry before GO or after WritePull)   RspIHitI    none
-   ===============================================================  ==========  =======================================
+   ===============================================================  ==========  ==========================================
 
 A snoop that matches both a write entry and an owned page line answers
 RspIFwdM and also clears the owned bit.
@@ -276,10 +287,14 @@ AR places are taken. Beyond these limits the ready signals stay low.
 4 APB slave and registers
 =========================
 
-The APB slave runs on ``pclk``, has no wait states (``apb_pready`` is always
-high during the access phase) and decodes address bits 11 to 0. An access to
-an address that is not listed, or a write to a read-only register, sets
-``apb_pslverr``; such a read returns 0 and such a write changes nothing.
+The APB slave runs on ``pclk`` and decodes address bits 11 to 0. It has no
+wait states, except that ``apb_pready`` is driven by a flip-flop. It is
+therefore low in reset and in the first ``pclk`` cycle after the APB side
+leaves reset, and an access phase in that cycle is extended by one cycle.
+
+An access to an address that is not listed, or a write to a read-only
+register, sets ``apb_pslverr``. Such a read returns 0 and such a write
+changes nothing.
 
 .. table:: APB ports
 
@@ -325,13 +340,18 @@ reads it back before the start.
 
 A walk moves one 4 KB page (64 lines) to device bias. The walker sends
 RdOwnNoData for every line of the page whose owned bit is clear, lowest line
-first, with at most 8 outstanding. Each GO sets its line's owned bit. While
-the walk is running, a snoop to a line of the page and a DMA write
+first, with at most 8 outstanding. A line is requested again only after the
+GO of its previous request has arrived, so at most one request for each
+line is outstanding. Each GO sets its line's owned bit.
+
+While the walk is running, a snoop to a line of the page and a DMA write
 allocated to a line of the page both clear that line's owned bit, and the
-line is requested again. A GO for a line whose bit was cleared after its
-request was sent does not set the bit. The walk ends when all 64 bits are
-set: BUSY falls and DONE rises in the same cycle. DONE therefore means that
-the host held none of the 64 lines at that cycle.
+line is requested again. They also make the walk request of that line
+stale if one is outstanding, and a walk request is outstanding from its
+allocation in the tracker, whether it has been sent or not. The GO of a
+stale request does not set the owned bit. The walk ends when all 64 bits
+are set, and BUSY falls and DONE rises in the same cycle. DONE therefore
+means that the host held none of the 64 lines at that cycle.
 
 The walker is given at least one D2H request slot in every eight core
 cycles. During a walk it holds at most 8 tracker entries, and DMA writes
@@ -357,25 +377,32 @@ the allocation of its tracker entry to its retire.
    ===========================================  ======================================================
    Case                                         Outcome
    ===========================================  ======================================================
-   read after write, same line                  If the write was allocated first, the RdCurr is sent
-                                                only after the write retires, so the read returns the
-                                                written data. Reads of other lines keep issuing. Up to
-                                                four such reads wait; a fifth stalls the read path.
+   read after write, same line                  If a write to the line is outstanding when the read
+                                                reaches the tracker, the RdCurr is sent only after the
+                                                youngest entry of the line has retired. That entry can
+                                                be a walk request chained behind the write. The read
+                                                returns the written data, provided that the host orders
+                                                at GO (Sivash-DCB integration notes, section 3.3).
+                                                Reads of other lines keep issuing. Up to four such
+                                                reads wait, and a fifth stalls the read path.
    write after write, same line                 The later request is sent only after the earlier write
                                                 retires, so the host sees the writes in AXI order.
-   write after read, same line                  Free: the read returns the old or the new data.
+   write after read, same line                  Free. The read returns the old or the new data.
    read after read                              Free on the link. R follows AR order for each ID.
    snoop against each entry state               As in section 2.5.
    GO before WritePull, or after                The same result in both orders. The data leaves on the
                                                 WritePull, the retire waits for both.
-   walker against DMA write on one line         The later of the two waits for the earlier to retire.
-                                                A DMA write allocated to a line of the page clears its
+   walker against DMA write on one line         The later of the two is chained behind the youngest
+                                                entry of the line and is sent only after it retires. A
+                                                DMA write allocated to a line of the page clears its
                                                 owned bit, so the walker requests it again.
-   read against walker entry, same line         The read does not wait.
+   read against walker entry, same line         The read does not wait for walk entries alone. It waits
+                                                for one only when it is chained behind a write, as in
+                                                the first row.
    credit exhaustion on any D2H channel         Messages wait in the bridge. Nothing is dropped, and the
                                                 AXI ready signals fall once the buffers are full.
    write resource full                          When the write buffer, the tracker, the tag table or the
-                                                byte-enable store (32 partial lines) is full, the AXI
+                                                byte-enable store (64 partial lines) is full, the AXI
                                                 ready signals fall until space is freed.
    ===========================================  ======================================================
 

@@ -6,7 +6,7 @@ Sivash-DCB is the CXL.cache DMA and bias-flip bridge of a Type 2
 accelerator. It turns the accelerator's AXI4 DMA into host-coherent
 CXL.cache traffic on one x8 port, and moves 4 KB pages to device bias on
 request. The die holds two bridges, one for each port, so the block is
-hardened once as a flat ASAP7 layout of about 50,000 standard cells and nine
+hardened once as a flat ASAP7 layout of about 79,000 standard cells and nine
 SRAM macros, and is handed to chip integration as an L-shaped abstract.
 
 Everything seen at the ports and registers is given in the Sivash-DCB
@@ -160,54 +160,68 @@ read-slot tables.
 4 Units
 =======
 
-The units are listed below in build order, with their planned size. The
-tracker and CAM come first, once the protocol models of section 13.3 have
-run. The cell counts are estimates at 72 tracker entries.
+The units are listed below in build order. The tracker and CAM came first,
+once the protocol models of section 13.3 had run. The planned cell counts
+are the estimates of the Sivash-DCB architecture plan (section 3) at 72
+tracker entries, and the synthesized counts are those of the first
+synthesis of the full RTL, at the same depth.
 
 .. table:: Units
 
-   ===============  =========  ==============================================================  ======
-   Unit             Clock      Function                                                        Cells
-   ===============  =========  ==============================================================  ======
-   ``tracker``      core       ``TRACKER_DEPTH`` entries, address CAM (``cam``) in flops with  24,700
+   ===============  =========  ==============================================================  =======  ===========
+   Unit             Clock      Function                                                        Planned  Synthesized
+   ===============  =========  ==============================================================  =======  ===========
+   ``tracker``      core       ``TRACKER_DEPTH`` entries, address CAM (``cam``) in flops with  24,700   38,000
                                a request and a snoop search port, same-line ordering,
                                blocked-read queue, payload in the 64x28 SRAM, issue arbiter,
                                GO and pull matching, retire
-   ``snoop_resp``   core       snoop decode, CAM and page match, response                      1,500
-   ``bias_walker``  core       RdOwnNoData for each line of a page, at most 8 outstanding,     800
+   ``snoop_resp``   core       snoop decode, CAM and page match, response                      1,500    2,250
+   ``bias_walker``  core       RdOwnNoData for each line of a page, at most 8 outstanding,     800      1,450
                                owned bits, done
-   ``wr_buf``       core       256 lines in four 256x128 macros, slot allocation, write port   5,000
-                               from AXI, read port for the write pull, D2H data sender
-   ``rd_buf``       core       256 lines in four 256x128 macros, a slot for each read line,    7,000
+   ``wr_buf``       core       256 lines in four 256x128 macros, slot allocation, write port   5,000    not counted
+                               from AXI, read port for the write pull, D2H data sender                  alone
+   ``rd_buf``       core       256 lines in four 256x128 macros, a slot for each read line,    7,000    20,900
                                four-line H2D data landing buffer, release in AXI order for
                                each ID
-   ``link_if``      core       six credit-based channels, credit counters and credit return,   3,000
+   ``link_if``      core       six credit-based channels, credit counters and credit return,   3,000    3,400
                                pin registers
-   ``axi_slave``    fab        AW, W and AR skid buffers, burst split into lines, B and R      6,000
+   ``axi_slave``    fab        AW, W and AR skid buffers, burst split into lines, B and R      6,000    9,200
                                order, full or partial line decode
-   ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500
-   ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200
-   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500
+   ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500    not counted
+                                                                                                        alone
+   ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200    290
+   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500      550
                     core
-   wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer           500
-   total                                                                                       53,700
-   ===============  =========  ==============================================================  ======
+   wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer           500      not counted
+                                                                                                        alone
+   total                                                                                       53,700   84,586
+   ===============  =========  ==============================================================  =======  ===========
+
+The first synthesis counted 84,586 cells, 27,364 of them registers, and the
+current netlist has about 79,000. Of the tracker's count, the two CAM
+search ports take about 6,200 cells each. Every register is mapped to a
+``DFFHQNx*`` flop, which has a scan twin (``SDFHx*``) and only an inverted
+output (QN). An inverter is therefore added beside a register wherever the
+true output is used, and the counts include these inverters, 13,325 in the
+first synthesis. The block is thus well above the planned 50,000 cells
+at any tracker depth, and section 6.1 gives the depth that was kept.
 
 Reads hold no tracker entry. A RdCurr leaves no coherence state at the
 device, so the only state of a read is its slot in the read buffer, which
 the CQID names. A read searches the CAM. While a write to its line is
-outstanding it waits in the four-entry blocked-read queue until that write
-retires, and reads of other lines go on issuing. A write to a line that
-already has a write outstanding is allocated with a pointer to the youngest
-such entry, and issues only after that entry retires.
+outstanding it waits in the four-entry blocked-read queue, and reads of
+other lines go on issuing. A write or a walk request to a line that already
+has an entry outstanding is allocated with a pointer to the youngest entry
+of that line, and issues only after that entry is freed. Section 14 gives
+the entry that a blocked read waits for and the cycles of each wake.
 
 The tracker holds ItoMWr, WOWrInv, DirtyEvict and the walker's RdOwnNoData,
 and the snoop responder matches only these entries. The byte enables of
-partial lines are held in a store of 32 rows of flops beside the tracker,
-because the buffer macros have no spare bits. An entry is freed only after
-its payload has been read at retire, and a write-buffer slot and a
-byte-enable row are freed only after their data has been read for sending.
-A write allocated in the same cycle would otherwise overwrite them.
+partial lines are held in a store of ``BE_ROWS`` (64) rows of flops beside
+the tracker, because the buffer macros have no spare bits. An entry, a
+write-buffer slot and a byte-enable row are each freed no earlier than the
+cycle in which what they hold is read, so that a new allocation cannot
+overwrite it first. Section 14 gives the cycle of each free.
 
 Each buffer's macros are single-port. The port alternates between write and
 read on the two core cycles of each fabric cycle, which gives each side one
@@ -303,21 +317,30 @@ entries in use are the arrival rate times the lifetime, so one write line
 per fabric cycle needs 65 to 67 entries.
 
 The depth is held at 68 or more to leave room for a pull that follows its GO
-by a few cycles. ``TRACKER_DEPTH`` is planned at 72, which keeps the full
-rate for lifetimes up to 72 fabric cycles, and is set at the first synthesis
-between 68 and 96 to come nearest to 50,000 cells. The Sivash-DCB
-implementation specification plans 64 entries and accepts 48 to 96. At 64
-entries the write rate falls to 955 to 985 lines per 1000 fabric cycles, so
-the depth is raised within the accepted range. The unit estimates of
-section 4 add up to about 53,700 cells at 72 entries, so the first synthesis
-may well set the depth to 68.
+by a few cycles. The Sivash-DCB implementation specification plans 64
+entries and accepts 48 to 96. At 64 entries the write rate falls to 955 to
+985 lines per 1000 fabric cycles, so the depth is raised within the
+accepted range. A depth of 72 keeps the full rate for lifetimes up to 72
+fabric cycles. The plan left the first synthesis to set the depth between
+68 and 96, at the value whose cell count came nearest to 50,000.
+
+That synthesis counted 84,586 cells at 72 entries, 27,364 of them
+registers, and each entry costs about 400 cells. A depth of 68 would still
+need about 83,000 cells, so no depth between 68 and 96 comes near the
+planned 50,000, and the depth is set by throughput instead. At 68 entries
+the DMA writes keep 60 entries during a page flip (section 6.5) and carry
+863 lines per 1000 fabric cycles, under the 900 that the interface
+specification, section 5, requires. ``TRACKER_DEPTH`` therefore stays at 72,
+the smallest depth that meets the specification. The current netlist has
+about 79,000 cells at this depth.
 
 The payload SRAM serves entries 0 to 63, and entries above 63 hold the same
-fields in flops. A partial line also holds one of the 32 byte-enable rows
-for about as long as its entry. At the full rate a partial share p of the
-write lines keeps about 65p rows busy, so the full rate holds while p is at
-most about one half, and a stream made only of partial lines runs at about
-490 lines per 1000 fabric cycles.
+fields in flops. A partial line also holds one of the 64 byte-enable rows,
+from its acceptance until its bytes are loaded into the pull command, which
+is about 65 fabric cycles at this round trip. At the full rate a partial
+share p of the write lines keeps about 65p rows busy, so the full rate holds
+while p is at most 64/65, about 98%. A stream made only of partial lines
+runs at about 985 lines per 1000 fabric cycles.
 
 6.2 Read slots
 --------------
@@ -332,14 +355,16 @@ R order between IDs.
 
 H2D data can arrive on consecutive core cycles, but the read buffer's port
 takes one line per fabric cycle. Lines therefore pass through a landing
-buffer, and a credit is returned as each line leaves it. Let L be the
-credit loop in core cycles, from a credit leaving the bridge to the line
-that uses it arriving at the pins. The line spends two more cycles in the
-pin register and the landing buffer before its credit returns, so C credits
+buffer, and a credit is returned as each line leaves it. The credit loop
+has two parts. The link layer's part, L core cycles, runs from the cycle in
+which a credit pulse is at the bridge's pin to the cycle in which the data
+message that uses it is at the pins. The bridge's part runs from that
+message at the pins to its credit pulse at the pin, and takes 2 core cycles
+while the read buffer takes one line per fabric cycle. C credits therefore
 carry at most C lines in each L + 2 core cycles. One line per fabric cycle
-needs C / (L + 2) of at least 1/2, so six credits cover a loop of up to
-10 core cycles. That loop is an integration requirement (Sivash-DCB
-integration notes, section 3.1).
+needs C / (L + 2) of at least 1/2, so six credits cover L of up to 10 core
+cycles, a loop of 12 core cycles in all. The bound on L is a requirement on
+the link layer (Sivash-DCB integration notes, section 3.1).
 
 The landing buffer must hold a burst of all six credits. The lines land one
 per core cycle and leave one per fabric cycle. In the worse phase the first
@@ -560,15 +585,19 @@ L, whose area is three quarters of S². With A\ :sub:`c` the standard-cell
 area and A\ :sub:`m` the macro area, S follows from
 0.53 × 0.75 × S² = A\ :sub:`c` + A\ :sub:`m`. The first estimate takes
 A\ :sub:`c` = 9,500 µm² at 72 tracker entries and A\ :sub:`m` = 11,324 µm²,
-which gives S² = 52,390 µm² and S of about 229 µm. Each quarter is then a
-square of about 114.5 µm, and the macros fill 29% of the L. S is fixed at
-RTL freeze from the synthesized area and joins the locked limits then, so
-229 µm is an estimate.
+which gives S² = 52,390 µm² and S of about 229 µm.
+
+The first synthesis came out well above that estimate (section 4). The
+layout of the current netlist of about 79,000 cells has S = 258.12 µm at
+the same 53%, which puts A\ :sub:`c` at about 15,200 µm² after the scan
+swap. Each quarter is then a square of 129.06 µm, and the macros fill 23%
+of the L. S is fixed at RTL freeze from the synthesized area and joins the
+locked limits then, so 258.12 µm is not final.
 
 A quarter holds the four macros of one buffer standing side by side as two
 facing pairs. They take 66.9 µm of its width and 84.0 µm of its height, and
-leave strips of about 30 µm above and below for the logic of the table in
-section 9.2.
+at S = 258.12 µm leave about 45 µm of the quarter's height, above and below
+them, for the logic of the table in section 9.2.
 
 9.2 Regions
 -----------
@@ -580,19 +609,19 @@ west edge and leaves at the south edge. The regions are given below.
 
 .. table:: Regions
 
-   =====================================  ============================================================
-   Region                                 Contents
-   =====================================  ============================================================
-   southeast quarter                      write buffer as two facing pairs of macros, the write-side
-                                          AXI logic below them and the D2H data sender above them
-   northwest quarter                      read buffer as two facing pairs of macros, with the H2D data
-                                          landing buffer to their east
-   southwest quarter, northeast part      tracker, CAM, payload SRAM, snoop responder and walker,
-                                          beside the notch corner
-   southwest quarter, south and west      read-side AXI logic, the read release path, the APB slave and
-   parts                                  its crossing
-   strip along the south edge             2:1 crossing registers, kept together
-   =====================================  ============================================================
+   =======================================  ============================================================
+   Region                                   Contents
+   =======================================  ============================================================
+   southeast quarter                        write buffer as two facing pairs of macros, the write-side
+                                            AXI logic below them and the D2H data sender above them
+   northwest quarter                        read buffer as two facing pairs of macros, with the H2D data
+                                            landing buffer to their east
+   southwest quarter, northeast part        tracker, CAM, payload SRAM, snoop responder and walker,
+                                            beside the notch corner
+   southwest quarter, south and west parts  read-side AXI logic, the read release path, the APB slave
+                                            and its crossing
+   strip along the south edge               2:1 crossing registers, kept together
+   =======================================  ============================================================
 
 9.3 Pins and layers
 -------------------
@@ -606,9 +635,9 @@ resets, the APB slave and the scan ports enter on the west edge. The full
 order is given in the Sivash-DCB integration notes, section 1.
 
 Pins on a vertical edge are on M4 and M6, and pins on a horizontal edge are
-on M5 and M7, clear of the M7 supply straps. At S = 229 µm the densest edge
-(the notch's south edge, 669 pins) gives each layer a pin every 0.34 µm,
-more than five tracks. Signals route on M1 to M7.
+on M5 and M7, clear of the M7 supply straps. At S = 258.12 µm the densest
+edge (the notch's south edge, 669 pins) gives each layer a pin every
+0.39 µm, six tracks of M7. Signals route on M1 to M7.
 
 10 Power grid
 =============
@@ -722,8 +751,9 @@ The estimate is given below.
    ===============  =========  =========  ==================================  ========
 
 The total is about 5.4% of the first area estimate of 9,500 µm², inside the
-budget of 665 µm². It is an estimate, and the hold-buffer area script
-measures the real share on the final netlist.
+budget of 665 µm², and about 3.4% of the 15,200 µm² of the current layout
+(section 9.1). It is an estimate, and the hold-buffer area script measures
+the real share on the final netlist.
 
 13 Verification
 ===============
@@ -783,6 +813,43 @@ twelve runs, which must finish within 40 seconds together.
    ``+test=random``           Random reads, writes, snoops and walks on a few lines.
    =========================  ===============================================================
 
+Each counterexample of the protocol models (section 13.3) is a directed
+case of the testbench, placed in the run named below. The host model of
+every run must keep the host rules of the Sivash-DCB integration notes,
+section 3.3, and match D2H data by its UQID.
+
+.. table:: Directed cases from the protocol models
+
+   ===  ===========================================  =================  ==============================================
+   No.  Case                                         Run                Passes when
+   ===  ===========================================  =================  ==============================================
+   1    A walk starts with the D2H request credits   ``page_walk``      The GO of the first request for line 0 leaves
+        held, and a DMA write to line 0 of the                          its owned bit clear, line 0 is requested again
+        page is allocated before the first                              after the write retires, and DONE rises only
+        RdOwnNoData leaves.                                             after the second GO.
+   2    A read of a line whose write has retired     ``same_line``      The RdCurr may leave before the write data,
+        while its D2H data is still in the bridge,                      and R returns the written line.
+        held back by the D2H data credits.
+   3    A snoop to line 0 of the page as the walk    ``page_walk``      The response follows the state of line 0 when
+        starts, held in the snoop queue by the                          the snoop is searched, and line 0 is owned at
+        D2H response credits while the first GO                         DONE only through a GO whose request was
+        arrives.                                                        allocated after that search.
+   4    A write retires while its D2H data waits     ``same_line``      Both writes reach the host in AXI order, each
+        for a data credit, and its entry is given                       with its own data and byte enables, and each
+        to a new write whose request carries the                        burst gets its B.
+        same CQID.
+   5    Two WritePulls within two core cycles with   ``same_line``      Every B carries the ID of its own burst, and no
+        the tracker full, while a third AW waits                        payload, slot or byte enables of one write
+        and ``axi_bready`` is held low.                                 reach another.
+   6    The GO of a walk request and the             ``page_walk``      No entry waits for ever, every write reaches
+        allocation of a DMA write to its line, at                       the host, and the line is owned at DONE only
+        each offset from four core cycles before                        through a GO whose request was allocated after
+        to four after each other.                                       the write.
+   7    A write and a read of one line in one        ``same_line``,     The read returns the written line, and the walk
+        fabric cycle, and a write and a walk         ``page_walk``      request is sent only after the write retires.
+        request of one line in one fabric cycle.
+   ===  ===========================================  =================  ==============================================
+
 The figures below are printed as ``FIGURE`` lines. Sign-off takes the
 throughput figures from the workload run and the latency figures as the
 largest over all runs, and holds them to the goals of
@@ -813,19 +880,65 @@ on the final netlist, from random start states.
 13.3 Protocol models
 --------------------
 
-The protocol is model-checked in Murphi before the tracker RTL is written.
-``make model`` runs two models from ``murphi/`` with rumur, whose C output is
-compiled with ``-O2 -mcx16``. They run outside CI, and each must finish
-within five minutes. A model that takes longer is cut down, and section 14
-says what it leaves out.
+The protocol is model-checked in Murphi ahead of the tracker RTL.
+``make model`` runs two models from ``murphi/`` with rumur on four threads,
+and compiles its C output with ``-O2 -mcx16``. The runs are outside CI, and
+each must finish within five minutes.
 
 The message model holds the tracker, snoop responder, walker and host, and
 exchanges the link messages at the smallest size at which requests collide.
-A message that its receiver's state does not expect is an error. The
-pipeline model holds the tracker pipeline cycle by cycle, with all its
-tables and only the stalls and bypasses that this specification states. Both
-check ownership, data, order and freedom from deadlock. Each counterexample
-becomes a case of the testbench.
+A message that its receiver's state does not expect is an error. The model
+checks that the host and the bridge never own a line together, that DONE
+never rises while the host holds a line of the page, that writes reach
+memory in AXI order, that a read returns no data older than a write
+allocated before it, and that every run can complete.
+
+The pipeline model holds the tracker pipeline cycle by cycle, with all its
+tables and only the stalls and bypasses that this specification states
+(section 14.2). It checks the same-line order at the pins, the payload and
+byte enables that each retire and pull find, and the chains of waiting
+entries and blocked reads.
+
+The sizes of the two models, and what each leaves out, are given below.
+
+.. table:: Model sizes
+
+   ============  ==============================================  ==============================================
+   Model         Size                                            Left out
+   ============  ==============================================  ==============================================
+   messages      Two tracker entries, one read slot and a        The three write opcodes, which are answered
+                 walked page of two lines. The response          alike, are modelled as one.
+                 channels hold two messages and the others one.
+                 Each run has three write lines, one read line,
+                 one snoop and one walk.
+   pipeline      Two entries, two lines, one byte-enable row,    The snoop search port, the walker's share of
+                 one blocked-read slot and a read FIFO of two.   the entries, and the turns of the issue
+                 Each run has three write lines, one read and    arbiter and of the pull staging, which here
+                 one walk request, and every entry keeps its     always take the lowest entry. The check that
+                 payload in the macro.                           every run can complete took over eight
+                                                                 minutes, so lost wake-ups are caught by
+                                                                 invariants on the chains instead.
+   ============  ==============================================  ==============================================
+
+``make model`` also runs two variants, each with one fault turned on, and
+passes only when each of them stops on the check named below. This shows
+that the checks can fail. The results of the last run are given below.
+
+.. table:: Model runs
+
+   ================  ========================================  ================================================
+   Run               Fault turned on                           Result
+   ================  ========================================  ================================================
+   messages          none                                      no error, 5,438,598 states in 142 s
+   pipeline          none                                      no error, 1,339,059 states in 77 s
+   host_unordered    the host answers a read before the data   stops on "read returned data older than a write
+                     of a write whose GO it has sent           allocated before it"
+   early_free        a write entry is freed at its GO and      stops on "retired a payload written by a later
+                     pull, before its retire read              allocation"
+   ================  ========================================  ================================================
+
+Each counterexample found while the models were written is a directed case
+of section 13.2, and the decision that it led to is given in section 14.
 
 13.4 Sign-off
 -------------
@@ -845,5 +958,91 @@ rules of sections 9 and 11. A target that is not met yet stands in
 14 Decisions
 ============
 
-The protocol models have not reported yet, and each decision that they force
-will be entered here with the counterexample that led to it.
+The decisions below were taken after the plan, most of them on a
+counterexample of the protocol models. The directed case of section 13.2
+that covers each is named in the last column.
+
+14.1 Rules seen at the ports
+----------------------------
+
+The rules below are stated in the Sivash-DCB interface specification and
+the integration notes, in the sections given. Their reasons are as follows.
+
+.. table:: Decisions on the link protocol
+
+   ===  ============================================  ========================================================  ====
+   No.  Decision                                      Reason                                                    Case
+   ===  ============================================  ========================================================  ====
+   1    A snoop or a DMA write makes a walk request   A walk request held for a request credit was still in     1, 6
+        of its line stale from the request's          the bridge when a DMA write to its line was allocated
+        allocation on (interface specification,       and chained behind it. Counted from the send, its GO set
+        sections 2.5 and 5).                          the owned bit, the write then gave the line back to the
+                                                      host, and DONE rose while the host held it.
+   2    The walker requests a line again only after   A second request of the line is chained behind the first
+        the GO of its previous request (interface     and cannot leave before the first one's GO in any case.
+        specification, section 5).                    Asked for earlier, it would only hold one of the
+                                                      walker's eight entries while it waits.
+   3    A walk request on a line with a write         A RdOwnNoData that overtakes an earlier write to its      7
+        outstanding is chained behind it like a       line can be granted before the write, which then hands
+        write (interface specification, section 6).   the line to the host unseen by the walker, because the
+                                                      write was allocated first.
+   4    A snoop is answered from the state of its     A snoop waits in the snoop queue while no response        3
+        line at its search (interface specification,  credit is free, and a GO or an allocation that arrives
+        section 2.5).                                 in that time changes its line. The response and the
+                                                      change to the owned bit must come from one state, and
+                                                      the search is where both are taken.
+   5    A write retires when its line is handed to    The D2H data sender always sends the line. Holding the    2
+        the D2H data sender, and the host orders at   entry until the data has left the pins would add the
+        GO (integration notes, section 3.3).          wait for a D2H data credit to the life of every entry.
+                                                      The host rule keeps a read that waited for the write
+                                                      from overtaking its data.
+   6    A CQID can be reused as soon as its write     The D2H data message carries the pull's UQID and no       4
+        retires, and D2H data is matched by its UQID  CQID, so neither side needs the CQID of a retired write.
+        (interface specification, section 2.4).
+   7    The host sends no GO for a line while its     A RspIHitI that reaches the host after a GO to the        3
+        own snoop to that line is unanswered          walker takes the line back, and DONE can rise while the
+        (integration notes, section 3.3).             host holds it.
+   ===  ============================================  ========================================================  ====
+
+14.2 Tracker pipeline
+---------------------
+
+The decisions below are inside the tracker and are held by the pipeline
+model cycle by cycle.
+
+.. table:: Decisions on the tracker pipeline
+
+   ===  ============================================  ========================================================  ====
+   No.  Decision                                      Reason                                                    Case
+   ===  ============================================  ========================================================  ====
+   8    An entry freed in the cycle in which its      Its wake has already gone, so a successor chained to it   6
+        successor is decided is not taken as the      would wait for ever.
+        predecessor.
+   9    A search sees an allocation that is still in  A write and a read, or a write and a walk request, to     7
+        its decide stage.                             one line search one cycle apart. The second search
+                                                      misses the write, which is not in the CAM yet, and would
+                                                      overtake it.
+   10   A blocked read waits for the youngest entry   The youngest entry is the one among the search's matches
+        of its line, which can be a walk entry        that has no successor, so no second search for the
+        chained behind the write.                     youngest write is needed. Entries of one line are freed
+                                                      in chain order, so the read still follows every write
+                                                      before it.
+   11   A successor wakes one cycle after its         The successor's number is read from the freed entry and
+        predecessor is freed, and a blocked read      registered, which keeps the free and the wake out of one
+        wakes in the free cycle itself.               path. A blocked read holds its predecessor's number and
+                                                      compares it with the free directly.
+   12   An entry is freed in the cycle of its retire  A free before the read lets a new allocation write the    5
+        read.                                         payload row first, which the early-free variant of the
+                                                      pipeline model shows. The retire output is captured
+                                                      before the macro's output changes, so the read cycle
+                                                      itself is safe.
+   13   A byte-enable row is freed when its bytes     The bytes leave with the pull command and are not read    5
+        are loaded into the pull command.             again, and the early free keeps enough rows for the full
+                                                      rate (section 6.1).
+   14   ``BE_ROWS`` is 64.                            Bursts of partial lines in the workload ran out of 32
+                                                      rows at 991 write lines per 1000 fabric cycles. 64 rows
+                                                      keep the full rate up to about 98% partial lines
+                                                      (section 6.1).
+   15   ``TRACKER_DEPTH`` stays at 72.                No depth from 68 to 96 comes near 50,000 cells, and 68
+                                                      misses the DMA write rate of a page flip (section 6.1).
+   ===  ============================================  ========================================================  ====
