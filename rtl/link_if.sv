@@ -161,8 +161,7 @@ module link_if
     end
   end
 
-  // Message fields load only when sent. The gates are open during reset,
-  // which clears the fields so that every output is low.
+  // Message fields load only when sent and have no reset value
   dcb_clock_gate u_req_gate (
     .clk         (clk_core),
     .enable      (send[REQ]),
@@ -188,20 +187,20 @@ module link_if
   );
 
   always_ff @(posedge req_clock) begin
-    d2h_req_opcode <= core_reset ? '0 : link_req_opcode;
-    d2h_req_addr   <= core_reset ? '0 : link_req_addr;
-    d2h_req_cqid   <= core_reset ? '0 : link_req_cqid;
+    d2h_req_opcode <= link_req_opcode;
+    d2h_req_addr   <= link_req_addr;
+    d2h_req_cqid   <= link_req_cqid;
   end
 
   always_ff @(posedge rsp_clock) begin
-    d2h_rsp_opcode <= core_reset ? '0 : link_rsp_opcode;
-    d2h_rsp_uqid   <= core_reset ? '0 : link_rsp_uqid;
+    d2h_rsp_opcode <= link_rsp_opcode;
+    d2h_rsp_uqid   <= link_rsp_uqid;
   end
 
   always_ff @(posedge data_clock) begin
-    d2h_data_uqid    <= core_reset ? '0 : link_data_uqid;
-    d2h_data_be      <= core_reset ? '0 : link_data_be;
-    d2h_data_payload <= core_reset ? '0 : link_data_payload;
+    d2h_data_uqid    <= link_data_uqid;
+    d2h_data_be      <= link_data_be;
+    d2h_data_payload <= link_data_payload;
   end
 
   // ==========================================================================
@@ -267,11 +266,14 @@ module link_if
   assign credit_return[RSP]  = h2d_rsp_line_valid;
   assign credit_return[DATA] = h2d_line_credit;
 
-  // The initial credits are owed from reset and leave as consecutive pulses
+  // The initial credits are owed from reset and leave as consecutive pulses.
+  // A data credit from the read buffer goes straight to the pin register,
+  // which keeps the bridge's part of the H2D data credit loop at 2 cycles.
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
       credit_pulse[channel] = holdoff_done & (credits_owed[channel] != '0);
     end
+    credit_pulse[DATA] = holdoff_done & ((credits_owed[DATA] != '0) | credit_return[DATA]);
   end
 
   always_ff @(posedge clk_core) begin

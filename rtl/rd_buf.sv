@@ -40,13 +40,15 @@ module rd_buf
   output logic                   data_error
 );
 
-  localparam int BANKS         = 4;
-  localparam int GROUPS        = SLOT_COUNT / 16;
-  localparam int CLASS_W       = 4;
-  localparam int CLASSES       = 1 << CLASS_W;
-  localparam int ID_HIGH_W     = AXI_ID_W - CLASS_W;
-  localparam int LANDING_DEPTH = 4;
-  localparam int LANDING_PTR_W = 2;
+  localparam int BANKS           = 4;
+  localparam int GROUPS          = SLOT_COUNT / 16;
+  localparam int CLASS_W         = 4;
+  localparam int CLASSES         = 1 << CLASS_W;
+  localparam int ID_HIGH_W       = AXI_ID_W - CLASS_W;
+  localparam int LANDING_DEPTH   = 4;
+  localparam int LANDING_PTR_W   = 2;
+  localparam int LANDING_COUNT_W = $clog2(LANDING_DEPTH + 1);
+  localparam int HELD_W          = $clog2(H2D_DATA_CREDITS + 2);
 
   // ==========================================================================
   // Free slots
@@ -404,8 +406,8 @@ module rd_buf
   // H2D landing buffer
   // ==========================================================================
   // Lines can arrive on consecutive core cycles and leave one per fabric
-  // cycle. Four entries hold a burst of the six credited lines. The CQID is
-  // checked when the line leaves, so a second line for one slot is dropped.
+  // cycle. The CQID is checked when the line leaves, so a second line for one
+  // slot is dropped.
   logic [LANDING_DEPTH-1:0] landing_valid;
   logic [LANDING_PTR_W-1:0] landing_in;
   logic [LANDING_PTR_W-1:0] landing_out;
@@ -427,7 +429,6 @@ module rd_buf
       landing_valid   <= '0;
       landing_in      <= '0;
       landing_out     <= '0;
-      h2d_line_credit <= 1'b0;
       read_data_error <= 1'b0;
     end else begin
       // A line may land in the entry that leaves in the same cycle
@@ -439,8 +440,53 @@ module rd_buf
         landing_valid[landing_in] <= 1'b1;
         landing_in                <= landing_in + 1'b1;
       end
-      h2d_line_credit <= landing_pop;
       read_data_error <= landing_pop & ~fill;
+    end
+  end
+
+  // Overflow check for simulation
+  always_ff @(posedge clk_core) begin
+    if (landing_push) begin
+      assert (~landing_valid[landing_in] | (landing_pop & (landing_out == landing_in)))
+        else $error("H2D data landed on a full landing buffer");
+    end
+  end
+
+  // ==========================================================================
+  // H2D data credits
+  // ==========================================================================
+  // A credit may go back before its line has left the buffer. The credits
+  // of lines that have landed are held here, and every other credit, the one
+  // returned now included, may bring a line from the next cycle on, one per
+  // core cycle, while the buffer releases one line per fabric cycle. The
+  // buffer then peaks at its occupancy after this cycle plus half of those
+  // credits, rounded up when the next cycle releases nothing (fab_phase high
+  // now). A credit is returned while that peak fits the buffer. In steady
+  // traffic one line is in the buffer and all six credits are outside, so
+  // the peak is four and each credit leaves in the cycle its line lands. An
+  // empty buffer peaks one line higher, which six credits still fit. Held
+  // credits go out one per cycle as the buffer drains.
+  logic [HELD_W-1:0]          credits_held;
+  logic [HELD_W-1:0]          credits_due;
+  logic [HELD_W-1:0]          credits_outside;
+  logic [LANDING_COUNT_W-1:0] landing_count;
+  logic [LANDING_COUNT_W-1:0] landing_after;
+  logic [LANDING_COUNT_W:0]   landing_peak;
+
+  assign credits_due     = credits_held + HELD_W'(landing_push);
+  assign credits_outside = HELD_W'(H2D_DATA_CREDITS + 1) - credits_due;
+  assign landing_after   = landing_count + LANDING_COUNT_W'(landing_push) - LANDING_COUNT_W'(landing_pop);
+  assign landing_peak    = (LANDING_COUNT_W + 1)'(landing_after)
+                         + (((LANDING_COUNT_W + 1)'(credits_outside) + (LANDING_COUNT_W + 1)'(fab_phase)) >> 1);
+  assign h2d_line_credit = (credits_due != '0) & (landing_peak <= (LANDING_COUNT_W + 1)'(LANDING_DEPTH));
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      credits_held  <= '0;
+      landing_count <= '0;
+    end else begin
+      credits_held  <= credits_due - HELD_W'(h2d_line_credit);
+      landing_count <= landing_after;
     end
   end
 
