@@ -191,9 +191,6 @@ module tracker
   logic [DEPTH-1:0]          pending_clear;
   logic [DEPTH-1:0]          sent_select;
   logic [DEPTH-1:0]          lost_select;
-  logic [DEPTH-1:0]          recently_sent;
-  logic [2:0]                sent_valid;
-  logic [ENTRY_W-1:0]        sent_number [3];
 
   // Admission
   logic                      write_accept;
@@ -999,31 +996,10 @@ module tracker
   assign walk_go_addr  = {walk_page, walk_free_line};
   assign walk_go_lost  = walk_free_lost;
 
-  // A walk entry loses its line to a snoop that reached the pins after its
-  // request, and to a DMA write allocated after it, which is chained behind
-  // it. Its GO then gives the walker no ownership. A snoop is searched two
-  // cycles after the pins, so walk requests that left the head in the last
-  // three cycles are still behind it.
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      sent_valid <= '0;
-    end else begin
-      sent_valid <= {sent_valid[1:0], head_taken & head_walk};
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    sent_number[0] <= entry_number(head_entry);
-    sent_number[1] <= sent_number[0];
-    sent_number[2] <= sent_number[1];
-  end
-
-  assign recently_sent = (entry_select(sent_number[0]) & {DEPTH{sent_valid[0]}})
-                       | (entry_select(sent_number[1]) & {DEPTH{sent_valid[1]}})
-                       | (entry_select(sent_number[2]) & {DEPTH{sent_valid[2]}});
-
-  assign lost_select = (snoop_match & entry_valid & ~entry_write & entry_issued & ~(head_entry & {DEPTH{head_valid}})
-                        & ~recently_sent & {DEPTH{snoop_search_valid}})
+  // A walk entry loses its line to a snoop or to a DMA write to its line
+  // from its allocation on, sent or not. Its GO then gives the walker no
+  // ownership, and the walker asks for the line again.
+  assign lost_select = (snoop_match & entry_valid & ~entry_write & {DEPTH{snoop_search_valid}})
                      | (decide_match & entry_valid & ~entry_write & {DEPTH{decide_write}})
                      | (decide_bypass_entry & ~entry_write & {DEPTH{decide_write & decide_bypass}});
 
