@@ -98,6 +98,7 @@ class Entry:
 @dataclass
 class WalkRequest:
     request: int
+    floor: int = 0
     go: int = -1
     invalid_possible: bool = False
     invalid_definite: bool = False
@@ -106,6 +107,7 @@ class WalkRequest:
 @dataclass
 class Walk:
     page: int
+    start: int = 0
     requests: list = field(default_factory=lambda: [[] for _ in range(WALK_LINES)])
     clears: list = field(default_factory=lambda: [[] for _ in range(WALK_LINES)])
     outstanding: int = 0
@@ -131,6 +133,8 @@ class Bridge:
         self.next_burst = 0
         self.r_expect = {}
         self.read_waiting = []
+        self.read_lines = 0
+        self.read_lines_over = False
         self.epoch = 0
         self.old_work = False
         # Core side
@@ -140,6 +144,9 @@ class Bridge:
         self.slots = {}
         self.read_returned = []
         self.snoops = []
+        self.snoop_serial = 0
+        self.unsearched = []
+        self.search_of = {}
         self.d2h_credits = {"d2h_req": 0, "d2h_rsp": 0, "d2h_data": 0}
         self.h2d_held = {name: 0 for name in ADVERTISED}
         self.initial_seen = {name: 0 for name in ADVERTISED}
@@ -175,6 +182,8 @@ class Bridge:
 
     def advance(self, cycle):
         """Applies the reset actions that fall due before this cycle."""
+        if cycle != self.now:
+            self.check_read_lines()
         self.now = cycle
         if not self.pending:
             return
@@ -182,6 +191,13 @@ class Bridge:
         self.pending = [item for item in self.pending if item[0] > cycle]
         for _, action in sorted(due, key=lambda item: item[0]):
             action()
+
+    def check_read_lines(self):
+        """A read line holds a place in the read buffer from its RdCurr to its R beat."""
+        over = self.read_lines > SLOT_COUNT
+        if over and not self.read_lines_over:
+            self.fail(f"{self.read_lines} read lines between RdCurr and R, the read buffer holds {SLOT_COUNT}")
+        self.read_lines_over = over
 
     def add_error(self):
         self.errors = min(self.errors + 1, ERROR_LIMIT)
@@ -230,7 +246,10 @@ class Bridge:
         self.pulls.clear()
         self.retired.clear()
         self.slots.clear()
+        self.read_lines = 0
         self.snoops.clear()
+        self.unsearched.clear()
+        self.search_of.clear()
         for name in self.d2h_credits:
             self.d2h_credits[name] = 0
         for name in ADVERTISED:
@@ -245,6 +264,7 @@ class Bridge:
         self.w_open.clear()
         self.w_early.clear()
         self.r_expect.clear()
+        self.read_lines = 0
         if core_too:
             self.read_returned.clear()
             self.lines.clear()
@@ -269,6 +289,9 @@ class Bridge:
                 self.fail(f"the host gave more than {D2H_CREDIT_LIMIT} {channel} credits")
             return
         self.h2d_held[channel] += 1
+        if channel == "h2d_req" and self.initial_seen[channel] >= ADVERTISED[channel] and self.unsearched:
+            # A snoop's credit comes back as it leaves the snoop queue for its search.
+            self.search_of[self.unsearched.pop(0)] = self.now
         if self.h2d_held[channel] > ADVERTISED[channel]:
             self.fail(f"the bridge returned more {channel} credits than the {ADVERTISED[channel]} it advertises")
         if self.initial_seen[channel] < ADVERTISED[channel]:
@@ -357,9 +380,6 @@ class Bridge:
 
     def ar(self, rid, addr, length, size, burst):
         good = self.supported(addr, length, size, burst)
-        open_lines = sum(not beat[1] for queue in self.r_expect.values() for beat in queue)
-        if good and open_lines + length + 1 > SLOT_COUNT:
-            self.fail(f"AR of {length + 1} lines accepted with {open_lines} read lines open")
         queue = self.r_expect.setdefault(rid, [])
         for index in range(length + 1):
             line = (addr >> 6) + index
@@ -380,6 +400,7 @@ class Bridge:
             if resp != 2 or value != 0:
                 self.fail(f"R for an unsupported burst of ID {rid} has RRESP {resp} or data")
             return
+        self.read_lines = max(self.read_lines - 1, 0)
         if resp != 0:
             self.fail(f"R for ID {rid} line {line:#x} has RRESP {resp}")
         for index, (addr, data) in enumerate(self.read_returned):
@@ -431,6 +452,8 @@ class Bridge:
             return
         _, _, epoch, ar_cycle = self.read_waiting.pop(match)
         self.check_epoch(epoch, addr)
+        if epoch == self.epoch:
+            self.read_lines += 1
         for line in self.lines.values():
             if line.addr == addr and line.requested and line.request < ar_cycle and not line.retired():
                 self.fail(f"RdCurr for {addr:#x} sent before the earlier write to the line retired")
@@ -478,7 +501,7 @@ class Bridge:
             if low >= last.request + TOLERANCE:
                 last.invalid_definite = True
                 last.invalid_possible = True
-            elif high >= last.request - TOLERANCE:
+            elif high >= last.floor - TOLERANCE:
                 last.invalid_possible = True
 
     def walk_request(self, addr, cqid):
@@ -496,8 +519,11 @@ class Bridge:
                 if not walk.requests[lower] and not self.write_open((walk.page << 6) + lower):
                     self.fail(f"walk line {index} first requested before line {lower}, which no DMA write held back")
                     break
-        elif not walk.requests[index][-1].invalid_possible:
-            self.fail(f"walk line {index} requested again although nothing cleared its owned bit")
+        else:
+            if not walk.requests[index][-1].invalid_possible:
+                self.fail(f"walk line {index} requested again although nothing cleared its owned bit")
+            if walk.requests[index][-1].go < 0:
+                self.fail(f"walk line {index} requested again before the GO of its previous request")
         walk.outstanding += 1
         if walk.outstanding > WALK_OUTSTANDING:
             self.fail(f"the walker has {walk.outstanding} RdOwnNoData without GO")
@@ -511,7 +537,11 @@ class Bridge:
         if entry in self.entries:
             self.fail(f"RdOwnNoData for {addr:#x} reuses entry {entry} before it retired")
         self.entries[entry] = Entry(True, addr, self.now, epoch=self.epoch)
-        walk.requests[index].append(WalkRequest(self.now))
+        # A walk request is outstanding from its allocation, which lies between
+        # the walk's start or the previous GO of the line and its cycle at the pins.
+        floor = walk.requests[index][-1].go if walk.requests[index] else walk.start
+        stale = any(high >= floor - TOLERANCE for _, high, _ in walk.clears[index])
+        walk.requests[index].append(WalkRequest(self.now, floor, invalid_possible=stale))
         walk.maybe_done = -1
 
     def write_open(self, addr):
@@ -579,7 +609,7 @@ class Bridge:
             if owner != source and high < cycle:
                 if low >= latest.request + TOLERANCE:
                     return {RSPIHITI}
-                if high >= latest.request - TOLERANCE:
+                if high >= latest.floor - TOLERANCE:
                     unsure = True
         return both if unsure else {RSPIHITSE}
 
@@ -597,7 +627,9 @@ class Bridge:
             source = self.clear_source
             self.add_clear(addr & 63, self.now, self.now, source)
         credit_ok = self.d2h_credits["d2h_rsp"] > len(self.snoops)
-        self.snoops.append((uqid, addr, self.now, credit_ok, source))
+        self.snoops.append((uqid, addr, self.now, credit_ok, source, self.snoop_serial))
+        self.unsearched.append(self.snoop_serial)
+        self.snoop_serial += 1
 
     def snoop_answers(self, addr, cycle, source):
         high = min(cycle + TOLERANCE, self.now)
@@ -619,6 +651,27 @@ class Bridge:
             answers = answers | {RSPIFWDM}
         return answers
 
+    def line_changed(self, addr, low, high, source):
+        """Something that a snoop's answer depends on changed between low and high."""
+        inside = lambda cycle: low <= cycle <= high
+        for entry in self.entries.values():
+            if entry.addr == addr and (inside(entry.request) or inside(entry.go) or inside(entry.pull)):
+                return True
+        if any(line_addr == addr and (inside(go) or inside(pull)) for line_addr, go, pull in self.retired):
+            return True
+        if any(line.addr == addr and line.accept <= high and (not line.requested or line.request >= low)
+               for line in self.lines.values()):
+            return True
+        walk = self.walk
+        if walk and addr >> 6 == walk.page:
+            index = addr & 63
+            if any(inside(request.request) or inside(request.go) for request in walk.requests[index]):
+                return True
+            if any(owner != source and clear_high >= low and clear_low <= high
+                   for clear_low, clear_high, owner in walk.clears[index]):
+                return True
+        return False
+
     def d2h_rsp(self, opcode, uqid):
         if not self.link_live:
             return
@@ -627,7 +680,7 @@ class Bridge:
         if not self.snoops:
             self.fail(f"snoop response with UQID {uqid:#x} and no snoop waiting")
             return
-        snoop_uqid, addr, cycle, credit_ok, source = self.snoops.pop(0)
+        snoop_uqid, addr, cycle, credit_ok, source, serial = self.snoops.pop(0)
         if snoop_uqid != uqid:
             self.fail(f"snoop response carries UQID {uqid:#x}, the oldest snoop is {snoop_uqid:#x}")
         latency = self.now - cycle
@@ -635,6 +688,12 @@ class Bridge:
         if credit_ok and latency > SNOOP_BUDGET:
             self.fail(f"snoop {snoop_uqid:#x} answered after {latency} core cycles with a credit free")
         allowed = self.snoop_answers(addr, cycle, source)
+        # The answer comes from the line's state when the snoop is searched.
+        search = self.search_of.pop(serial, self.now)
+        if search > cycle + TOLERANCE:
+            allowed = allowed | self.snoop_answers(addr, search, source)
+            if self.line_changed(addr, cycle - TOLERANCE, search + TOLERANCE, source):
+                allowed = {RSPIHITI, RSPIHITSE, RSPIFWDM}
         if opcode not in allowed:
             self.fail(f"snoop of {addr:#x} at cycle {cycle} answered {opcode}, allowed {sorted(allowed)}")
 
@@ -727,7 +786,7 @@ class Bridge:
             elif addr == 0x018:
                 self.irq_enable = data & 1
             elif addr == 0x00C and data & 1 and not (self.walk and self.walk.running):
-                self.walk = Walk((self.page_hi << 32) | self.page_lo)
+                self.walk = Walk((self.page_hi << 32) | self.page_lo, self.now)
             return
         if slverr != (not listed):
             self.fail(f"APB read of {addr:#05x} gave PSLVERR {slverr}")
@@ -759,6 +818,7 @@ class Bridge:
     # End of the trace
     # ------------------------------------------------------------------------
     def finish(self):
+        self.check_read_lines()
         for line in self.lines.values():
             if not line.optional and not line.data:
                 self.fail(f"write line {line.addr:#x} never completed")

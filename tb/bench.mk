@@ -59,7 +59,7 @@ sim-four-state: $(SIM_DIR)/files.f
 # ============================================================================
 # Trace replay through the reference model
 # ============================================================================
-# The hand-made bad trace goes first, so the replay is seen to reject a
+# The hand-made bad traces go first, so the replay is seen to reject each
 # broken rule before it judges the runs.
 TRACE_RUNS := latency:2 same_line:5 page_walk:6 errors:7 reset_alone:8
 

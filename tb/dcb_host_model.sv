@@ -66,14 +66,28 @@ module dcb_host_model
   bit  read_gate         = 1'b1;
   int  flood_errors      = 0;
 
+  // A snoop waits while a GO for its line falls due within this many cycles.
+  // The GO would otherwise wait for the snoop's answer, and the host would
+  // answer later than its delays say.
+  int  snoop_yield       = 8;
+
+  // Injected responses and data wait while this is set, so that a pair of
+  // them can leave in one cycle.
+  bit  hold_injected     = 1'b0;
+
+  // Each bit holds one D2H credit pin low (request, response, data). Credits
+  // owed meanwhile are sent once the bit clears.
+  bit  [2:0] hold_credit = 3'b000;
+
   // ==========================================================================
   // State
   // ==========================================================================
   typedef struct {
-    longint              due;
-    logic [1:0]          opcode;
-    logic [CQID_W-1:0]   cqid;
-    logic [UQID_W-1:0]   uqid;
+    longint                   due;
+    logic [1:0]               opcode;
+    logic [CQID_W-1:0]        cqid;
+    logic [UQID_W-1:0]        uqid;
+    logic [LINE_ADDR_W-1:0]   addr;
   } response_t;
 
   typedef struct {
@@ -99,7 +113,15 @@ module dcb_host_model
   typedef struct {
     logic [CQID_W-1:0]        cqid;
     logic [LINE_ADDR_W-1:0]   addr;
+    int                       write;
   } pull_t;
+
+  // A write from its request until the host has sent its GO and has its data
+  typedef struct {
+    logic [LINE_ADDR_W-1:0]   addr;
+    bit                       go_sent;
+    bit                       data_in;
+  } write_t;
 
   logic [DATA_W-1:0] memory [logic [LINE_ADDR_W-1:0]];
 
@@ -114,7 +136,12 @@ module dcb_host_model
   longint    return_rsp[$];
   longint    return_data[$];
 
-  logic [LINE_ADDR_W-1:0] write_addr_of_entry [TRACKER_DEPTH];
+  logic [LINE_ADDR_W-1:0] addr_of_entry [TRACKER_DEPTH];
+  int                     write_of_entry [TRACKER_DEPTH];
+  write_t                 writes[int];
+  logic [LINE_ADDR_W-1:0] snoops_open[int];
+  bit                     granted[logic [LINE_ADDR_W-1:0]];
+  longint                 taken_back[logic [LINE_ADDR_W-1:0]];
 
   int     h2d_req_count   = 0;
   int     h2d_rsp_count   = 0;
@@ -126,6 +153,9 @@ module dcb_host_model
   int     snoop_uqid      = 2048;
   int     requests_seen   = 0;
   int     data_seen       = 0;
+  int     write_serial    = 0;
+  int     held_by_snoop   = 0;
+  int     held_by_write   = 0;
   bit     was_in_reset    = 1'b1;
 
   function automatic logic [DATA_W-1:0] read_line(logic [LINE_ADDR_W-1:0] addr);
@@ -148,6 +178,7 @@ module dcb_host_model
     item.opcode = opcode;
     item.cqid   = cqid;
     item.uqid   = uqid;
+    item.addr   = addr_of_entry[cqid[ENTRY_W-1:0]];
     place = responses.size();
     while (place > 0 && responses[place-1].due > due) begin
       place--;
@@ -160,8 +191,9 @@ module dcb_host_model
     logic [UQID_W-1:0] uqid;
     uqid = UQID_W'(pull_uqid);
     pull_uqid = (pull_uqid + 1) % 2048;
-    item.cqid = cqid;
-    item.addr = addr;
+    item.cqid  = cqid;
+    item.addr  = addr;
+    item.write = write_of_entry[cqid[ENTRY_W-1:0]];
     pulls[int'(uqid)] = item;
     return uqid;
   endfunction
@@ -169,7 +201,7 @@ module dcb_host_model
   // GO and WritePull for one write entry, with delays from now at the pins
   function automatic void answer_write(logic [CQID_W-1:0] cqid, int go_after, int pull_after);
     logic [UQID_W-1:0] uqid;
-    uqid = new_pull(cqid, write_addr_of_entry[cqid[ENTRY_W-1:0]]);
+    uqid = new_pull(cqid, addr_of_entry[cqid[ENTRY_W-1:0]]);
     schedule_response(now_cycle + go_after - 1, H2D_GO, cqid, '0);
     schedule_response(now_cycle + pull_after - 1, H2D_WRITEPULL, cqid, uqid);
   endfunction
@@ -180,7 +212,7 @@ module dcb_host_model
 
   function automatic void send_pull(logic [CQID_W-1:0] cqid, int after = 1);
     logic [UQID_W-1:0] uqid;
-    uqid = new_pull(cqid, write_addr_of_entry[cqid[ENTRY_W-1:0]]);
+    uqid = new_pull(cqid, addr_of_entry[cqid[ENTRY_W-1:0]]);
     schedule_response(now_cycle + after - 1, H2D_WRITEPULL, cqid, uqid);
   endfunction
 
@@ -190,6 +222,7 @@ module dcb_host_model
     item.opcode = opcode;
     item.cqid   = cqid;
     item.uqid   = uqid;
+    item.addr   = '0;
     raw_responses.push_back(item);
   endfunction
 
@@ -224,12 +257,37 @@ module dcb_host_model
     endcase
   endfunction
 
+  // Reads whose answer is due
   function automatic int reads_waiting();
-    return reads.size();
+    int count;
+    count = 0;
+    foreach (reads[index]) begin
+      count += int'(reads[index].due <= now_cycle);
+    end
+    return count;
   endfunction
 
   function automatic int busy();
-    return responses.size() + raw_responses.size() + reads.size() + snoops.size() + pulls.size();
+    return responses.size() + raw_responses.size() + reads.size() + snoops.size() + pulls.size()
+         + snoops_open.size();
+  endfunction
+
+  // The device holds the line: the host sent the GO of a walk request for it,
+  // and no snoop response or finished write has given it back to the host since.
+  function automatic bit line_granted(logic [LINE_ADDR_W-1:0] addr);
+    return granted.exists(addr);
+  endfunction
+
+  // Cycle in which the host last took the line back, or -1
+  function automatic longint last_taken_back(logic [LINE_ADDR_W-1:0] addr);
+    return taken_back.exists(addr) ? taken_back[addr] : -1;
+  endfunction
+
+  function automatic void take_back(logic [LINE_ADDR_W-1:0] addr);
+    if (granted.exists(addr)) begin
+      granted.delete(addr);
+      taken_back[addr] = now_cycle;
+    end
   endfunction
 
   // ==========================================================================
@@ -251,7 +309,8 @@ module dcb_host_model
     h2d_data_cqid    = '0;
     h2d_data_payload = '0;
     for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
-      write_addr_of_entry[entry] = '0;
+      addr_of_entry[entry]  = '0;
+      write_of_entry[entry] = -1;
     end
   end
 
@@ -270,6 +329,9 @@ module dcb_host_model
       snoops.delete();
       requests.delete();
       pulls.delete();
+      writes.delete();
+      snoops_open.delete();
+      granted.delete();
       data_credit_arrivals.delete();
       return_req.delete();
       return_rsp.delete();
@@ -305,8 +367,11 @@ module dcb_host_model
           return_req.push_back(now_cycle + credit_return);
         end
       end
-      if (d2h_rsp_valid && !hold_returns) begin
-        return_rsp.push_back(now_cycle + credit_return);
+      if (d2h_rsp_valid) begin
+        take_snoop_response();
+        if (!hold_returns) begin
+          return_rsp.push_back(now_cycle + credit_return);
+        end
       end
       if (d2h_data_valid) begin
         take_data();
@@ -320,26 +385,32 @@ module dcb_host_model
       d2h_rsp_credit  <= 1'b0;
       d2h_data_credit <= 1'b0;
       if (out_of_reset > holdoff) begin
-        if (initial_req > 0) begin
-          d2h_req_credit <= 1'b1;
-          initial_req--;
-        end else if (return_req.size() > 0 && return_req[0] <= now_cycle) begin
-          d2h_req_credit <= 1'b1;
-          void'(return_req.pop_front());
+        if (!hold_credit[0]) begin
+          if (initial_req > 0) begin
+            d2h_req_credit <= 1'b1;
+            initial_req--;
+          end else if (return_req.size() > 0 && return_req[0] <= now_cycle) begin
+            d2h_req_credit <= 1'b1;
+            void'(return_req.pop_front());
+          end
         end
-        if (initial_rsp > 0) begin
-          d2h_rsp_credit <= 1'b1;
-          initial_rsp--;
-        end else if (return_rsp.size() > 0 && return_rsp[0] <= now_cycle) begin
-          d2h_rsp_credit <= 1'b1;
-          void'(return_rsp.pop_front());
+        if (!hold_credit[1]) begin
+          if (initial_rsp > 0) begin
+            d2h_rsp_credit <= 1'b1;
+            initial_rsp--;
+          end else if (return_rsp.size() > 0 && return_rsp[0] <= now_cycle) begin
+            d2h_rsp_credit <= 1'b1;
+            void'(return_rsp.pop_front());
+          end
         end
-        if (initial_data > 0) begin
-          d2h_data_credit <= 1'b1;
-          initial_data--;
-        end else if (return_data.size() > 0 && return_data[0] <= now_cycle) begin
-          d2h_data_credit <= 1'b1;
-          void'(return_data.pop_front());
+        if (!hold_credit[2]) begin
+          if (initial_data > 0) begin
+            d2h_data_credit <= 1'b1;
+            initial_data--;
+          end else if (return_data.size() > 0 && return_data[0] <= now_cycle) begin
+            d2h_data_credit <= 1'b1;
+            void'(return_data.pop_front());
+          end
         end
       end
 
@@ -354,6 +425,7 @@ module dcb_host_model
   // ==========================================================================
   function automatic void take_request();
     request_t seen;
+    int       entry;
     seen.cycle  = now_cycle;
     seen.opcode = d2h_req_opcode;
     seen.addr   = d2h_req_addr;
@@ -363,6 +435,7 @@ module dcb_host_model
       void'(requests.pop_front());
     end
     requests_seen++;
+    entry = int'(d2h_req_cqid[ENTRY_W-1:0]);
     case (d2h_req_opcode)
       D2H_RDCURR: begin
         if (answer_reads) begin
@@ -376,17 +449,34 @@ module dcb_host_model
         end
       end
       D2H_RDOWNNODATA: begin
+        addr_of_entry[entry]  = d2h_req_addr;
+        write_of_entry[entry] = -1;
         if (answer_walks) begin
           schedule_response(now_cycle + walk_delay + jitter() - 1, H2D_GO, d2h_req_cqid, '0);
         end
       end
       default: begin
-        write_addr_of_entry[d2h_req_cqid[ENTRY_W-1:0]] = d2h_req_addr;
+        write_t item;
+        item.addr    = d2h_req_addr;
+        item.go_sent = 1'b0;
+        item.data_in = 1'b0;
+        writes[write_serial] = item;
+        addr_of_entry[entry]  = d2h_req_addr;
+        write_of_entry[entry] = write_serial;
+        write_serial++;
         if (answer_writes) begin
           answer_write(d2h_req_cqid, go_delay + jitter(), pull_delay + jitter());
         end
       end
     endcase
+  endfunction
+
+  // A write gives the line back to the host once its GO is sent and its data is in.
+  function automatic void close_write(int write);
+    if (writes.exists(write) && writes[write].go_sent && writes[write].data_in) begin
+      take_back(writes[write].addr);
+      writes.delete(write);
+    end
   endfunction
 
   function automatic void take_data();
@@ -398,19 +488,82 @@ module dcb_host_model
       mask = byte_mask(d2h_data_be);
       memory[item.addr] = (read_line(item.addr) & ~mask) | (d2h_data_payload & mask);
       pulls.delete(int'(d2h_data_uqid));
+      if (writes.exists(item.write)) begin
+        writes[item.write].data_in = 1'b1;
+        close_write(item.write);
+      end
+    end
+  endfunction
+
+  // Every snoop response gives the line back to the host.
+  function automatic void take_snoop_response();
+    if (snoops_open.exists(int'(d2h_rsp_uqid))) begin
+      take_back(snoops_open[int'(d2h_rsp_uqid)]);
+      snoops_open.delete(int'(d2h_rsp_uqid));
+    end
+  endfunction
+
+  // Integration rule, GO is the host's ordering point: no GO and no read data
+  // for a line while a write to it has its GO sent and its data still to come.
+  function automatic bit write_open(logic [LINE_ADDR_W-1:0] addr);
+    foreach (writes[write]) begin
+      if (writes[write].addr == addr && writes[write].go_sent && !writes[write].data_in) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Integration rule: no GO for a line while the host's own snoop to it is unanswered.
+  function automatic bit snoop_open(logic [LINE_ADDR_W-1:0] addr);
+    foreach (snoops_open[uqid]) begin
+      if (snoops_open[uqid] == addr) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit go_allowed(logic [LINE_ADDR_W-1:0] addr);
+    return !write_open(addr) && !snoop_open(addr);
+  endfunction
+
+  // Bookkeeping of a GO as it leaves
+  function automatic void go_sent(logic [CQID_W-1:0] cqid);
+    int entry;
+    entry = int'(cqid[ENTRY_W-1:0]);
+    if (write_of_entry[entry] < 0) begin
+      granted[addr_of_entry[entry]] = 1'b1;
+    end else if (writes.exists(write_of_entry[entry])) begin
+      writes[write_of_entry[entry]].go_sent = 1'b1;
+      close_write(write_of_entry[entry]);
     end
   endfunction
 
   // ==========================================================================
   // Messages to the bridge
   // ==========================================================================
+  function automatic bit go_due(logic [LINE_ADDR_W-1:0] addr, int cycles);
+    foreach (responses[index]) begin
+      if (responses[index].due > now_cycle + cycles) begin
+        break;
+      end
+      if (responses[index].opcode == H2D_GO && responses[index].addr == addr) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic send_snoop();
     h2d_req_valid <= 1'b0;
-    if (snoops.size() > 0 && h2d_req_count > 0 && out_of_reset > holdoff) begin
+    if (snoops.size() > 0 && h2d_req_count > 0 && out_of_reset > holdoff
+        && (snoop_yield == 0 || !go_due(snoops[0].addr, snoop_yield))) begin
       h2d_req_valid  <= 1'b1;
       h2d_req_opcode <= snoops[0].opcode;
       h2d_req_addr   <= snoops[0].addr;
       h2d_req_uqid   <= UQID_W'(snoop_uqid);
+      snoops_open[snoop_uqid] = snoops[0].addr;
       snoop_uqid = 2048 + ((snoop_uqid + 1) % 2048);
       h2d_req_count--;
       void'(snoops.pop_front());
@@ -418,8 +571,19 @@ module dcb_host_model
   endtask
 
   task automatic send_response();
+    int chosen;
     h2d_rsp_valid <= 1'b0;
     if (h2d_rsp_count > 0 && out_of_reset > holdoff) begin
+      chosen = -1;
+      // Core cycles that due GOs spend held by each rule
+      for (int index = 0; index < responses.size() && responses[index].due <= now_cycle; index++) begin
+        if (responses[index].opcode != H2D_GO || go_allowed(responses[index].addr)) begin
+          chosen = index;
+          break;
+        end
+        held_by_snoop += int'(snoop_open(responses[index].addr));
+        held_by_write += int'(write_open(responses[index].addr));
+      end
       if (flood_errors > 0) begin
         h2d_rsp_valid  <= 1'b1;
         h2d_rsp_opcode <= 2'd3;
@@ -427,33 +591,26 @@ module dcb_host_model
         h2d_rsp_uqid   <= '0;
         h2d_rsp_count--;
         flood_errors--;
-      end else if (raw_responses.size() > 0) begin
+      end else if (raw_responses.size() > 0 && !hold_injected) begin
         h2d_rsp_valid  <= 1'b1;
         h2d_rsp_opcode <= raw_responses[0].opcode;
         h2d_rsp_cqid   <= raw_responses[0].cqid;
         h2d_rsp_uqid   <= raw_responses[0].uqid;
         h2d_rsp_count--;
         void'(raw_responses.pop_front());
-      end else if (responses.size() > 0 && responses[0].due <= now_cycle) begin
+      end else if (chosen >= 0) begin
         h2d_rsp_valid  <= 1'b1;
-        h2d_rsp_opcode <= responses[0].opcode;
-        h2d_rsp_cqid   <= responses[0].cqid;
-        h2d_rsp_uqid   <= responses[0].uqid;
+        h2d_rsp_opcode <= responses[chosen].opcode;
+        h2d_rsp_cqid   <= responses[chosen].cqid;
+        h2d_rsp_uqid   <= responses[chosen].uqid;
         h2d_rsp_count--;
-        void'(responses.pop_front());
+        if (responses[chosen].opcode == H2D_GO) begin
+          go_sent(responses[chosen].cqid);
+        end
+        responses.delete(chosen);
       end
     end
   endtask
-
-  // A read waits while the host still expects pulled data for its line.
-  function automatic bit line_being_written(logic [LINE_ADDR_W-1:0] addr);
-    foreach (pulls[uqid]) begin
-      if (pulls[uqid].addr == addr) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
 
   // A data credit is used data_credit_loop cycles after it reached the pins at the earliest.
   task automatic send_read_data();
@@ -461,7 +618,7 @@ module dcb_host_model
     if (data_credit_arrivals.size() > 0 && data_credit_arrivals[0] + data_credit_loop - 1 <= now_cycle
         && out_of_reset > holdoff && read_gate) begin
       for (int index = 0; index < reads.size(); index++) begin
-        if (reads[index].due <= now_cycle && (reads[index].raw || !line_being_written(reads[index].addr))) begin
+        if (reads[index].raw ? !hold_injected : (reads[index].due <= now_cycle && !write_open(reads[index].addr))) begin
           h2d_data_valid   <= 1'b1;
           h2d_data_cqid    <= reads[index].cqid;
           h2d_data_payload <= reads[index].raw ? reads[index].payload : read_line(reads[index].addr);

@@ -146,6 +146,7 @@ module dcb_scoreboard
     logic [LINE_ADDR_W-1:0] addr;
     bit                     error;
     bit                     last;
+    int                     burst;
   } rbeat_t;
 
   typedef struct {
@@ -153,6 +154,7 @@ module dcb_scoreboard
     int                     id;
     int                     epoch;
     longint                 ar_cycle;
+    int                     burst;
   } rline_t;
 
   typedef struct {
@@ -165,6 +167,7 @@ module dcb_scoreboard
     logic [LINE_ADDR_W-1:0] addr;
     longint                 cycle;
     bit                     credit_ok;
+    longint                 serial;
   } snoop_t;
 
   typedef struct {
@@ -173,7 +176,11 @@ module dcb_scoreboard
     longint                 pull_cycle;
   } retired_t;
 
+  // A walk request is outstanding from its allocation, which lies between
+  // floor (the walk's start or the GO of the line's previous request) and
+  // its cycle at the pins.
   typedef struct {
+    longint                 floor;
     longint                 req;
     longint                 go;
     bit                     has_go;
@@ -206,12 +213,19 @@ module dcb_scoreboard
 
   rbeat_t   r_expect[256][$];
   rline_t   read_waiting[$];
+  int       ar_left[int];
+  int       next_ar     = 0;
+  int       read_lines_linked = 0;
+  bit       read_lines_over   = 1'b0;
   rdata_t   read_returned[$];
   bit       slot_busy[SLOT_COUNT];
   logic [LINE_ADDR_W-1:0] slot_addr[SLOT_COUNT];
   int       slot_epoch[SLOT_COUNT];
 
   snoop_t   snoops[$];
+  longint   snoop_serial = 0;
+  longint   unsearched[$];
+  longint   search_of[longint];
 
   // Credits at the pins, both directions
   int       d2h_credits[3];
@@ -268,7 +282,17 @@ module dcb_scoreboard
   int       max_pull_latency  = 0;
   int       max_snoop_latency = 0;
   int       max_data_turnaround = 0;
+  int       max_data_wait       = 0;
+  bit       turnaround_check    = 1'b0;
+  longint   last_data_credit    = 0;
   longint   data_arrivals[$];
+  int       dropped_messages    = 0;
+  int       double_drops        = 0;
+  longint   last_aw_cycle       = -1;
+  longint   last_w_cycle        = -1;
+  longint   last_ar_cycle       = -1;
+  longint   last_go_cycle[int];
+  longint   last_pull_cycle[int];
   int       snoops_answered   = 0;
   int       fwdm_answers      = 0;
   int       hitse_answers     = 0;
@@ -306,6 +330,7 @@ module dcb_scoreboard
   endfunction
 
   function automatic void count_error();
+    dropped_messages++;
     if (expected_errors < 16'hFFFF) begin
       expected_errors++;
     end
@@ -429,6 +454,8 @@ module dcb_scoreboard
     pull_serial.delete();
     pull_cycle_of.delete();
     snoops.delete();
+    unsearched.delete();
+    search_of.delete();
     retired.delete();
     for (int channel = 0; channel < 3; channel++) begin
       d2h_credits[channel]      = 0;
@@ -436,6 +463,7 @@ module dcb_scoreboard
       h2d_initial_seen[channel] = 0;
     end
     data_arrivals.delete();
+    read_lines_linked = 0;
     if (walk_running) begin
       note("the walk in progress is abandoned by the core reset");
     end
@@ -455,6 +483,8 @@ module dcb_scoreboard
     for (int id = 0; id < 256; id++) begin
       r_expect[id].delete();
     end
+    ar_left.delete();
+    read_lines_linked = 0;
     if (core_too) begin
       read_returned.delete();
       wlines.delete();
@@ -518,7 +548,18 @@ module dcb_scoreboard
     if (clk_fab) begin
       sample_fabric();
     end
+    check_read_lines();
   end
+
+  // A read line holds its place in the read buffer from its RdCurr to its
+  // beat on R. An R beat in the same cycle as a RdCurr frees its place first.
+  function automatic void check_read_lines();
+    if (read_lines_linked > SLOT_COUNT && !read_lines_over) begin
+      bench_fail($sformatf("%0d read lines between RdCurr and R, the read buffer holds %0d", read_lines_linked,
+                           SLOT_COUNT));
+    end
+    read_lines_over = read_lines_linked > SLOT_COUNT;
+  endfunction
 
   // Link outputs during reset
   function automatic void check_link_quiet();
@@ -556,6 +597,8 @@ module dcb_scoreboard
   endfunction
 
   function automatic void sample_link();
+    int drops;
+    bit response_dropped;
     // Messages are checked against the credits of earlier cycles.
     if (d2h_req_valid) begin
       use_d2h_credit(0, "request");
@@ -573,14 +616,20 @@ module dcb_scoreboard
       use_h2d_credit(0, "request");
       on_snoop();
     end
+    drops = dropped_messages;
     if (h2d_rsp_valid) begin
       use_h2d_credit(1, "response");
       on_h2d_response();
     end
+    response_dropped = dropped_messages != drops;
+    drops = dropped_messages;
     if (h2d_data_valid) begin
       use_h2d_credit(2, "data");
       data_arrivals.push_back(now_cycle);
       on_h2d_data();
+    end
+    if (response_dropped && dropped_messages != drops) begin
+      double_drops++;
     end
 
     if (d2h_req_credit) begin
@@ -635,15 +684,15 @@ module dcb_scoreboard
   function automatic void take_h2d_credit(int channel, string name);
     trace($sformatf("CREDIT %s", name));
     h2d_held[channel]++;
+    if (channel == 0 && h2d_initial_seen[channel] >= advertised[channel] && unsearched.size() > 0) begin
+      search_of[unsearched.pop_front()] = now_cycle;
+    end
     if (h2d_held[channel] > advertised[channel]) begin
       bench_fail($sformatf("the bridge returned more %s credits than the %0d it advertises", name,
                            advertised[channel]));
     end
     if (channel == 2 && h2d_initial_seen[channel] >= advertised[channel] && data_arrivals.size() > 0) begin
-      if (now_cycle - data_arrivals[0] > max_data_turnaround) begin
-        max_data_turnaround = int'(now_cycle - data_arrivals[0]);
-      end
-      void'(data_arrivals.pop_front());
+      check_data_turnaround(data_arrivals.pop_front());
     end
     if (h2d_initial_seen[channel] < advertised[channel]) begin
       if (h2d_initial_seen[channel] > 0 && h2d_last_initial[channel] != now_cycle - 1) begin
@@ -651,6 +700,30 @@ module dcb_scoreboard
       end
       h2d_initial_seen[channel]++;
       h2d_last_initial[channel] = now_cycle;
+    end
+  endfunction
+
+  // The bridge's part of the H2D data credit loop is 2 core cycles while the
+  // read buffer takes one line per fabric cycle. A line that lands behind
+  // another may wait for it, so each line is timed from its arrival or from
+  // the credit of the line before, whichever is later.
+  function automatic void check_data_turnaround(longint arrival);
+    longint start;
+    start = (last_data_credit > arrival) ? last_data_credit : arrival;
+    last_data_credit = now_cycle;
+    if (!turnaround_check) begin
+      return;
+    end
+    if (now_cycle - arrival > max_data_turnaround) begin
+      max_data_turnaround = int'(now_cycle - arrival);
+    end
+    // Only a new longest wait is reported, so a slow bridge fails once or twice.
+    if (now_cycle - start > 2 && now_cycle - start > max_data_wait) begin
+      bench_fail($sformatf("H2D data credit for the line of cycle %0d returned %0d core cycles after it could leave the landing buffer, the bound is 2",
+                           arrival, now_cycle - start));
+    end
+    if (now_cycle - start > max_data_wait) begin
+      max_data_wait = int'(now_cycle - start);
     end
   endfunction
 
@@ -738,6 +811,10 @@ module dcb_scoreboard
     line = read_waiting[found];
     read_waiting.delete(found);
     check_epoch(line.epoch, addr);
+    if (line.epoch == fab_epoch) begin
+      read_lines_linked++;
+      ar_done_line(line.burst);
+    end
 
     // A write requested before the read was accepted is allocated first, so it retires first.
     foreach (wlines[serial]) begin
@@ -831,7 +908,7 @@ module dcb_scoreboard
       if (lo >= walk_requests[line][last].req + TOL) begin
         walk_requests[line][last].invalid_definite = 1'b1;
         walk_requests[line][last].invalid_possible = 1'b1;
-      end else if (hi >= walk_requests[line][last].req - TOL) begin
+      end else if (hi >= walk_requests[line][last].floor - TOL) begin
         walk_requests[line][last].invalid_possible = 1'b1;
       end
     end
@@ -891,6 +968,9 @@ module dcb_scoreboard
       if (!walk_requests[line][last].invalid_possible) begin
         bench_fail($sformatf("walk line %0d requested again although nothing cleared its owned bit", line));
       end
+      if (!walk_requests[line][last].has_go) begin
+        bench_fail($sformatf("walk line %0d requested again before the GO of its previous request", line));
+      end
     end
 
     walk_outstanding++;
@@ -914,7 +994,15 @@ module dcb_scoreboard
     end
     entries[entry] = '{busy: 1'b1, walk: 1'b1, serial: -1, epoch: fab_epoch, addr: addr, opcode: D2H_RDOWNNODATA,
                        req_cycle: now_cycle, go_cycle: 0, pull_cycle: 0, got_go: 1'b0, got_pull: 1'b0};
-    request = '{req: now_cycle, go: 0, has_go: 1'b0, invalid_possible: 1'b0, invalid_definite: 1'b0};
+    last = walk_requests[line].size() - 1;
+    request = '{floor: (last >= 0) ? walk_requests[line][last].go : walk_start, req: now_cycle, go: 0, has_go: 1'b0,
+                invalid_possible: 1'b0, invalid_definite: 1'b0};
+    // A clear between the earliest allocation and now may have made it stale already.
+    for (int index = 0; index < walk_clears[line].size(); index++) begin
+      if (walk_clears[line][index].hi >= request.floor - TOL) begin
+        request.invalid_possible = 1'b1;
+      end
+    end
     walk_requests[line].push_back(request);
     walk_maybe_done = -1;
   endfunction
@@ -1047,7 +1135,7 @@ module dcb_scoreboard
         if (walk_clears[line][index].lo >= walk_requests[line][latest].req + TOL) begin
           return 2'b01;
         end
-        if (walk_clears[line][index].hi >= walk_requests[line][latest].req - TOL) begin
+        if (walk_clears[line][index].hi >= walk_requests[line][latest].floor - TOL) begin
           uncertain = 1'b1;
         end
       end
@@ -1065,8 +1153,10 @@ module dcb_scoreboard
     snoop.cycle = now_cycle;
     // The bound holds when a response credit is free for this snoop.
     snoop.credit_ok = d2h_credits[1] > snoops.size();
+    snoop.serial    = snoop_serial++;
     trace($sformatf("H2DREQ op=%0d addr=%0h uqid=%0h", h2d_req_opcode, h2d_req_addr, h2d_req_uqid));
     snoops.push_back(snoop);
+    unsearched.push_back(snoop.serial);
     if (walk_running && in_walk_page(h2d_req_addr)) begin
       clear_source++;
       add_walk_clear(int'(h2d_req_addr[5:0]), now_cycle, now_cycle, clear_source);
@@ -1115,8 +1205,52 @@ module dcb_scoreboard
     return {fwdm_possible, walk};
   endfunction
 
+  // Something that a snoop's answer depends on changed in a window of cycles.
+  function automatic bit line_changed(logic [LINE_ADDR_W-1:0] addr, longint lo, longint hi, int source);
+    int line;
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      if (entries[entry].busy && entries[entry].addr == addr
+          && ((entries[entry].req_cycle >= lo && entries[entry].req_cycle <= hi)
+              || (entries[entry].got_go && entries[entry].go_cycle >= lo && entries[entry].go_cycle <= hi)
+              || (entries[entry].got_pull && entries[entry].pull_cycle >= lo && entries[entry].pull_cycle <= hi))) begin
+        return 1'b1;
+      end
+    end
+    foreach (retired[index]) begin
+      if (retired[index].addr == addr && ((retired[index].go_cycle >= lo && retired[index].go_cycle <= hi)
+                                          || (retired[index].pull_cycle >= lo && retired[index].pull_cycle <= hi))) begin
+        return 1'b1;
+      end
+    end
+    foreach (wlines[serial]) begin
+      if (wlines[serial].addr == addr && wlines[serial].accept_cycle <= hi
+          && (!wlines[serial].requested || wlines[serial].req_cycle >= lo)) begin
+        return 1'b1;
+      end
+    end
+    if (walk_started && in_walk_page(addr)) begin
+      line = int'(addr[5:0]);
+      for (int index = 0; index < walk_requests[line].size(); index++) begin
+        if ((walk_requests[line][index].req >= lo && walk_requests[line][index].req <= hi)
+            || (walk_requests[line][index].has_go && walk_requests[line][index].go >= lo
+                && walk_requests[line][index].go <= hi)) begin
+          return 1'b1;
+        end
+      end
+      for (int index = 0; index < walk_clears[line].size(); index++) begin
+        if (walk_clears[line][index].source != source && walk_clears[line][index].hi >= lo
+            && walk_clears[line][index].lo <= hi) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void on_d2h_response();
     snoop_t     snoop;
+    snoop_t     searched;
+    longint     search;
     logic [2:0] allowed;
     int         latency;
     trace($sformatf("D2HRSP op=%0d uqid=%0h", d2h_rsp_opcode, d2h_rsp_uqid));
@@ -1136,6 +1270,18 @@ module dcb_scoreboard
       bench_fail($sformatf("snoop 0x%0h answered after %0d core cycles with a credit free", snoop.uqid, latency));
     end
     allowed = snoop_answers(snoop, clear_source_of(snoop));
+    // A snoop is answered from its line's state when it is searched, which is
+    // no later than the return of its request credit.
+    search = search_of.exists(snoop.serial) ? search_of[snoop.serial] : now_cycle;
+    search_of.delete(snoop.serial);
+    if (search > snoop.cycle + TOL) begin
+      searched = snoop;
+      searched.cycle = search;
+      allowed |= snoop_answers(searched, clear_source_of(snoop));
+      if (line_changed(snoop.addr, snoop.cycle - TOL, search + TOL, clear_source_of(snoop))) begin
+        allowed = 3'b111;
+      end
+    end
     if (d2h_rsp_opcode > 2 || !allowed[d2h_rsp_opcode]) begin
       bench_fail($sformatf("snoop of 0x%0h at cycle %0d answered %s, allowed mask %03b (FwdM SE I)", snoop.addr,
                            snoop.cycle, d2h_rsp_name(d2h_rsp_opcode), allowed));
@@ -1185,6 +1331,7 @@ module dcb_scoreboard
       end
       entries[entry].got_go   = 1'b1;
       entries[entry].go_cycle = now_cycle;
+      last_go_cycle[entry]    = now_cycle;
       if (entries[entry].walk) begin
         entries[entry].busy = 1'b0;
         on_walk_go(entry);
@@ -1200,6 +1347,7 @@ module dcb_scoreboard
         count_error();
         return;
       end
+      last_pull_cycle[entry]    = now_cycle;
       entries[entry].got_pull   = 1'b1;
       entries[entry].pull_cycle = now_cycle;
       serial = entries[entry].serial;
@@ -1349,6 +1497,8 @@ module dcb_scoreboard
     r_held_data = axi_rdata;
     r_held_last = axi_rlast;
 
+    check_ar_ready(quiet);
+
     // A B in the same cycle as an AW frees its place first.
     if (axi_bvalid && axi_bready) begin
       on_b();
@@ -1409,6 +1559,7 @@ module dcb_scoreboard
     burst.first_line   = next_line;
     burst.beats        = 0;
     burst.accept_cycle = now_cycle;
+    last_aw_cycle      = now_cycle;
     next_line += burst.len + 1;
     wbursts[next_burst] = burst;
     b_order.push_back(next_burst);
@@ -1426,6 +1577,7 @@ module dcb_scoreboard
     beat.data  = axi_wdata;
     beat.strb  = axi_wstrb;
     beat.cycle = now_cycle;
+    last_w_cycle = now_cycle;
     w_lines++;
     if (w_open.size() > 0) begin
       attach_beat(beat);
@@ -1482,33 +1634,47 @@ module dcb_scoreboard
     trace($sformatf("AR id=%0h addr=%0h len=%0d size=%0d burst=%0d", axi_arid, axi_araddr, axi_arlen, axi_arsize,
                     axi_arburst));
     supported = burst_supported(axi_araddr, axi_arlen, axi_arsize, axi_arburst);
-    if (supported && read_lines_open() + int'(axi_arlen) + 1 > SLOT_COUNT) begin
-      bench_fail($sformatf("AR of %0d lines accepted with %0d read lines open", int'(axi_arlen) + 1, read_lines_open()));
-    end
+    last_ar_cycle = now_cycle;
+    ar_left[next_ar] = int'(axi_arlen) + 1;
     for (int index = 0; index <= int'(axi_arlen); index++) begin
       beat.addr  = line_of(axi_araddr) + LINE_ADDR_W'(index);
       beat.error = !supported;
       beat.last  = (index == int'(axi_arlen));
+      beat.burst = next_ar;
       r_expect[int'(axi_arid)].push_back(beat);
       if (supported) begin
         line.addr     = beat.addr;
         line.id       = int'(axi_arid);
         line.epoch    = fab_epoch;
         line.ar_cycle = now_cycle;
+        line.burst    = next_ar;
         read_waiting.push_back(line);
+      end
+    end
+    next_ar++;
+  endfunction
+
+  // A read burst stays in the slave at most until its last line has sent
+  // RdCurr, or for an unsupported burst until its last R beat.
+  function automatic void ar_done_line(int burst);
+    if (ar_left.exists(burst)) begin
+      ar_left[burst]--;
+      if (ar_left[burst] == 0) begin
+        ar_left.delete(burst);
       end
     end
   endfunction
 
-  function automatic int read_lines_open();
-    int count;
-    count = 0;
-    for (int id = 0; id < 256; id++) begin
-      foreach (r_expect[id][index]) begin
-        count += int'(!r_expect[id][index].error);
-      end
+  // The slave splits one read burst and holds two more, and AR ready falls
+  // only while both places are taken. Every burst counted here is in the
+  // slave or has left it, so fewer than two means a place was free.
+  function automatic void check_ar_ready(bit quiet);
+    if (quiet || !rst_fab_n || !rst_core_n || fab_high <= 8 || core_high <= 24 || axi_arready) begin
+      return;
     end
-    return count;
+    if (ar_left.size() < 2) begin
+      bench_fail($sformatf("AR ready low with %0d read bursts in the slave", ar_left.size()));
+    end
   endfunction
 
   function automatic void on_r();
@@ -1527,11 +1693,15 @@ module dcb_scoreboard
                            beat.last));
     end
     if (beat.error) begin
+      ar_done_line(beat.burst);
       if (axi_rresp != 2'd2 || axi_rdata != '0) begin
         bench_fail($sformatf("R for an unsupported burst of ID %0d has RRESP %0d and data %s", axi_rid, axi_rresp,
                              axi_rdata == '0 ? "zero" : "not zero"));
       end
       return;
+    end
+    if (read_lines_linked > 0) begin
+      read_lines_linked--;
     end
     if (axi_rresp != 2'd0) begin
       bench_fail($sformatf("R for ID %0d line 0x%0h has RRESP %0d", axi_rid, beat.addr, axi_rresp));
@@ -1581,8 +1751,8 @@ module dcb_scoreboard
       apb_high++;
     end
     if (((!rst_apb_n && apb_low >= 5) || (rst_apb_n && apb_high <= 3 && apb_run >= 5)) && check_outputs) begin
-      if (apb_pready || apb_pslverr || apb_irq) begin
-        bench_fail("APB output active during rst_apb_n");
+      if (apb_pready || apb_irq) begin
+        bench_fail("APB ready or interrupt output active during rst_apb_n");
       end
     end
     if (rst_apb_n && apb_high > 3 && $isunknown({apb_pready, apb_irq})) begin

@@ -490,6 +490,40 @@ module sivash_dcb_tb;
     end
   endtask
 
+  // Marks the newest walk request for a line as answered, for a GO sent by hand
+  function automatic void mark_answered(logic [LINE_ADDR_W-1:0] addr);
+    longint first;
+    first = longint'(u_host.requests_seen) - longint'(u_host.requests.size());
+    for (int index = u_host.requests.size() - 1; index >= 0; index--) begin
+      if (u_host.requests[index].opcode == D2H_RDOWNNODATA && u_host.requests[index].addr == addr) begin
+        walk_answered[first + longint'(index)] = 1'b1;
+        return;
+      end
+    end
+  endfunction
+
+  // Walk requests seen since walk_scan_from
+  function automatic int walk_requests_seen();
+    longint first;
+    int     count;
+    first = longint'(u_host.requests_seen) - longint'(u_host.requests.size());
+    count = 0;
+    for (int index = u_host.requests.size() - 1; index >= 0 && first + longint'(index) >= walk_scan_from; index--) begin
+      count += int'(u_host.requests[index].opcode == D2H_RDOWNNODATA);
+    end
+    return count;
+  endfunction
+
+  // Pin cycle of the newest request of one opcode for one line, or -1
+  function automatic longint newest_request_cycle(logic [2:0] opcode, logic [LINE_ADDR_W-1:0] addr);
+    for (int index = u_host.requests.size() - 1; index >= 0; index--) begin
+      if (u_host.requests[index].opcode == opcode && u_host.requests[index].addr == addr) begin
+        return u_host.requests[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
   // The cqid of the newest request of one opcode for one line, or -1
   function automatic int newest_request(logic [2:0] opcode, logic [LINE_ADDR_W-1:0] addr);
     for (int index = u_host.requests.size() - 1; index >= 0; index--) begin
@@ -521,6 +555,7 @@ module sivash_dcb_tb;
   // ==========================================================================
   real write_rate = 0.0;
   real read_rate  = 0.0;
+  bit  window_turnaround = 1'b0;
 
   // Waits until the write buffer's occupancy is steady, then counts D2H data
   // lines and R beats over a window of fabric cycles.
@@ -548,7 +583,9 @@ module sivash_dcb_tb;
     note($sformatf("%s: window opens with %0d lines in the write buffer", what, previous));
     data_start = u_board.d2h_data_lines;
     r_start    = u_board.r_lines;
+    u_board.turnaround_check = window_turnaround;
     wait_fab(window_fab);
+    u_board.turnaround_check = 1'b0;
     write_rate = real'(u_board.d2h_data_lines - data_start) * 1000.0 / real'(window_fab);
     read_rate  = real'(u_board.r_lines - r_start) * 1000.0 / real'(window_fab);
     note($sformatf("%s: %0.1f write and %0.1f read lines per 1000 fabric cycles over %0d cycles", what, write_rate,

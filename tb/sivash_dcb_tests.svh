@@ -65,6 +65,63 @@
     clear_done();
   endtask
 
+  // Waits until the host has seen count requests of one opcode for one line.
+  task automatic wait_requests(logic [2:0] opcode, logic [LINE_ADDR_W-1:0] addr, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (count_requests(opcode, addr) < count && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (count_requests(opcode, addr) < count) begin
+      bench_fail($sformatf("%s: %0d %s for 0x%0h within %0d core cycles, expected %0d", what,
+                           count_requests(opcode, addr), d2h_req_name(opcode), addr, limit, count));
+    end
+  endtask
+
+  // DONE means that the host held none of the page's lines. A line that the
+  // host took back less than window core cycles ago may have followed DONE.
+  task automatic check_page_granted(logic [PAGE_ADDR_W-1:0] page, string what, int window = 0);
+    for (int line = 0; line < WALK_LINES; line++) begin
+      if (!u_host.line_granted({page, 6'(line)})
+          && (window == 0 || u_host.last_taken_back({page, 6'(line)}) < now_cycle - window)) begin
+        bench_fail($sformatf("%s: DONE while the host holds walk line %0d", what, line));
+        break;
+      end
+    end
+  endtask
+
+  // Holds one D2H credit pin low and has the bridge spend the credits it
+  // holds, with reads, snoops or writes outside every other case's lines.
+  int drain_next = 0;
+
+  task automatic drain_credits(int channel, string what);
+    int count;
+    int waited;
+    u_host.hold_credit[channel] = 1'b1;
+    wait_core(4);
+    for (int round = 0; round < 4 && u_board.d2h_credits[channel] > 0; round++) begin
+      count = u_board.d2h_credits[channel];
+      for (int line = 0; line < count; line++) begin
+        case (channel)
+          0:       u_axi.queue_read(8'd250, byte_addr(60, drain_next + line), 1);
+          1:       u_host.snoop(line_addr(61, drain_next + line), H2D_SNPINV);
+          default: u_axi.queue_write(8'd250, byte_addr(62, drain_next + line), 1, 1'b0, 0);
+        endcase
+      end
+      drain_next += count;
+      waited = 0;
+      while (u_board.d2h_credits[channel] > 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
+    if (u_board.d2h_credits[channel] > 0) begin
+      bench_fail($sformatf("%s: the bridge still holds %0d credits of D2H channel %0d", what,
+                           u_board.d2h_credits[channel], channel));
+    end
+  endtask
+
   // ==========================================================================
   // Workload: the figures of the plan, and finding 1
   // ==========================================================================
@@ -89,6 +146,8 @@
     settle("workload");
     $display("FIGURE snoop_response_cycles %0d", u_board.max_snoop_latency);
     note($sformatf("%0d snoops, %0d answered RspIFwdM", u_board.snoops_answered, u_board.fwdm_answers));
+    note($sformatf("GOs held %0d core cycles behind the host's own snoops and %0d behind write data", u_host.held_by_snoop,
+                   u_host.held_by_write));
     if (u_board.max_snoop_latency > SNOOP_BUDGET) begin
       bench_fail($sformatf("longest snoop response %0d core cycles", u_board.max_snoop_latency));
     end
@@ -206,9 +265,12 @@
     begin_case("finding 2: full traffic with the H2D data credit loop at its longest, 10 core cycles");
     full_traffic();
     u_board.max_data_turnaround = 0;
+    u_board.max_data_wait       = 0;
+    window_turnaround = 1'b1;
     measure_rates(4000, "longest credit loop");
-    note($sformatf("finding 2: the bridge returned each H2D data credit at most %0d core cycles after its line arrived",
-                   u_board.max_data_turnaround));
+    window_turnaround = 1'b0;
+    note($sformatf("finding 2: bridge's part of the H2D data credit loop: at most %0d core cycles from a line's arrival, %0d from its arrival or the credit before it, whichever is later",
+                   u_board.max_data_turnaround, u_board.max_data_wait));
     if (read_rate < 1000.0) begin
       bench_fail($sformatf("finding 2: %0.1f read lines per 1000 fabric cycles with a credit loop of 10", read_rate));
     end
@@ -299,6 +361,7 @@
   endtask
 
   task automatic test_same_line();
+    longint                 reads_at_start;
     logic [DATA_W-1:0]      data [6];
     logic [BE_W-1:0]        strobes [3];
     logic [DATA_W-1:0]      expected;
@@ -403,15 +466,16 @@
     end
     settle("write after read");
 
-    begin_case("64 write bursts and 256 read lines open, and no more");
+    begin_case("64 write bursts open, 256 read lines between RdCurr and R, and two read bursts held");
     u_host.answer_writes = 1'b0;
     u_host.read_gate     = 1'b0;
     earlier = u_axi.aw_done;
     count   = u_axi.ar_done;
+    reads_at_start = u_board.rdcurr_lines;
     for (int burst = 0; burst < BURST_TAGS + 4; burst++) begin
       u_axi.queue_write(8'(burst), byte_addr(7, burst), 1, 1'b0, 0);
     end
-    for (int burst = 0; burst < SLOT_COUNT / 16 + 2; burst++) begin
+    for (int burst = 0; burst < SLOT_COUNT / 16 + 4; burst++) begin
       u_axi.queue_read(8'(burst), byte_addr(8, 16 * burst), 16);
     end
     wait_core(1500);
@@ -419,9 +483,17 @@
       bench_fail($sformatf("%0d write bursts accepted with no B given, the limit is %0d", u_axi.aw_done - earlier,
                            BURST_TAGS));
     end
-    if (16 * (u_axi.ar_done - count) != SLOT_COUNT) begin
-      bench_fail($sformatf("%0d read lines accepted with no data returned, the limit is %0d",
-                           16 * (u_axi.ar_done - count), SLOT_COUNT));
+    if (u_board.rdcurr_lines - reads_at_start != SLOT_COUNT) begin
+      bench_fail($sformatf("%0d RdCurr sent with no read data returned, the read buffer holds %0d",
+                           u_board.rdcurr_lines - reads_at_start, SLOT_COUNT));
+    end
+    // Sixteen bursts fill the read buffer, the seventeenth is being split and two more wait.
+    if (u_axi.ar_done - count != SLOT_COUNT / 16 + 3) begin
+      bench_fail($sformatf("%0d read bursts of 16 lines accepted with the read buffer full, expected %0d",
+                           u_axi.ar_done - count, SLOT_COUNT / 16 + 3));
+    end
+    if (axi_arready) begin
+      bench_fail("AR ready high with the read buffer full and both AR places taken");
     end
     u_host.read_gate = 1'b1;
     for (int line = 0; line < BURST_TAGS + 4; line++) begin
@@ -470,6 +542,320 @@
       end
     end
     settle("tracker full");
+
+    case_read_behind_held_data();
+    case_reused_cqid();
+    case_b_order();
+    case_same_cycle_read_write();
+    case_partial_lines_held();
+    case_chain_every_entry();
+    case_read_behind_read_of_id();
+  endtask
+
+  // ==========================================================================
+  // Write and read resources filled
+  // ==========================================================================
+  // Answers every write request seen since serial first, one response a cycle
+  task automatic answer_writes_since(int first);
+    longint oldest;
+    int     count;
+    oldest = longint'(u_host.requests_seen) - longint'(u_host.requests.size());
+    count  = 0;
+    for (int index = 0; index < u_host.requests.size(); index++) begin
+      if (oldest + longint'(index) >= longint'(first) && u_host.requests[index].opcode inside {D2H_ITOMWR, D2H_WOWRINV,
+                                                                                             D2H_DIRTYEVICT}) begin
+        u_host.answer_write(u_host.requests[index].cqid, 1 + 2 * count, 2 + 2 * count);
+        count++;
+      end
+    end
+  endtask
+
+  task automatic case_partial_lines_held();
+    int first;
+    begin_case("byte-enable rows: partial lines held on every tracker entry, then answered");
+    set_round_trip(20);
+    u_host.answer_writes = 1'b0;
+    first = u_host.requests_seen;
+    for (int burst = 0; burst < TRACKER_DEPTH / 2; burst++) begin
+      u_axi.queue_write(8'(burst), byte_addr(15, 2 * burst), 2, 1'b0, 1);
+    end
+    wait_core(800);
+    if (u_host.requests_seen - first != BE_ROWS) begin
+      bench_fail($sformatf("%0d partial lines requested with none retired, the byte-enable store holds %0d",
+                           u_host.requests_seen - first, BE_ROWS));
+    end
+    answer_writes_since(first);
+    u_host.answer_writes = 1'b1;
+    settle("partial lines held");
+  endtask
+
+  // Pairs of writes to one line, the second chained behind the first. A held
+  // burst of filler lines on the lowest entries shifts the pairs from round
+  // to round, and each write is a burst of its own, so at most 31 pairs fit
+  // beside the filler in the 64 burst tags.
+  int chain_fillers[4] = '{0, 1, 10, 11};
+
+  task automatic case_chain_every_entry();
+    bit    predecessor [TRACKER_DEPTH];
+    string missing;
+    int    covered;
+    int    line;
+    int    first;
+    int    pairs;
+    begin_case("a write chained behind a write on every tracker entry");
+    set_round_trip(20);
+    foreach (predecessor[entry]) begin
+      predecessor[entry] = 1'b0;
+    end
+    covered = 0;
+    line    = 0;
+    foreach (chain_fillers[round]) begin
+      u_host.answer_writes = 1'b0;
+      first = u_host.requests_seen;
+      line  = (line + 63) / 64 * 64;
+      pairs = (TRACKER_DEPTH - chain_fillers[round]) / 2;
+      pairs = (pairs > BURST_TAGS / 2 - 1) ? BURST_TAGS / 2 - 1 : pairs;
+      if (chain_fillers[round] > 0) begin
+        u_axi.queue_write(8'd127, byte_addr(14, line), chain_fillers[round], 1'b0, 0);
+        line += chain_fillers[round];
+      end
+      for (int pair = 0; pair < pairs; pair++) begin
+        u_axi.queue_write(8'(pair), byte_addr(14, line), 1, 1'b0, 0);
+        u_axi.queue_write(8'(pair), byte_addr(14, line), 1, 1'b0, 3);
+        line++;
+      end
+      for (int waited = 0; waited < 2000 && u_host.requests_seen < first + chain_fillers[round] + pairs; waited++) begin
+        @(posedge clk_core);
+      end
+      wait_core(40);
+      for (int back = 1; back <= pairs; back++) begin
+        int cqid;
+        cqid = newest_request(D2H_ITOMWR, line_addr(14, line - back));
+        if (cqid >= 0 && !predecessor[cqid]) begin
+          predecessor[cqid] = 1'b1;
+          covered++;
+        end
+      end
+      answer_writes_since(first);
+      u_host.answer_writes = 1'b1;
+      settle("chained writes");
+    end
+    missing = "";
+    foreach (predecessor[entry]) begin
+      if (!predecessor[entry]) begin
+        missing = {missing, $sformatf(" %0d", entry)};
+      end
+    end
+    note($sformatf("%0d of %0d tracker entries held the first write of a chained pair, not:%s", covered,
+                   TRACKER_DEPTH, missing));
+  endtask
+
+  // The second read of one ID arrives around the cycle in which the first
+  // leaves on R, one fabric cycle later on each step.
+  task automatic case_read_behind_read_of_id();
+    int reads;
+    begin_case("two one-line reads of one ID, the second landing as the first leaves on R");
+    set_round_trip(20);
+    for (int step = 0; step < 24; step++) begin
+      reads = r_count_by_id[44];
+      u_axi.queue_read(8'd44, byte_addr(16, 2 * step), 1);
+      wait_fab(step);
+      u_axi.queue_read(8'd44, byte_addr(16, 2 * step + 1), 1);
+      wait_r(44, reads + 2, "read behind a read of its ID");
+    end
+    settle("read behind a read of its ID");
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the protocol models on one line or one entry
+  // ==========================================================================
+  task automatic case_read_behind_held_data();
+    logic [LINE_ADDR_W-1:0] target;
+    logic [DATA_W-1:0]      data;
+    int                     cqid;
+    int                     reads;
+    int                     b_before;
+    int                     waited;
+    begin_case("(2) AW and W then AR to one line, WritePull then GO while D2H data credits are held");
+    set_round_trip(20);
+    drain_credits(2, "(2)");
+    u_host.answer_writes = 1'b0;
+    target   = line_addr(9, 0);
+    data     = line_pattern(64'hA200);
+    reads    = r_count_by_id[41];
+    b_before = u_axi.b_done;
+    u_axi.queue_write_data(8'd40, byte_addr(9, 0), data, '1, 1'b0);
+    u_axi.queue_read(8'd41, byte_addr(9, 0), 1);
+    wait_request(D2H_ITOMWR, target, 2000, "(2)", cqid);
+    u_host.send_pull(CQID_W'(cqid), 2);
+    u_host.send_go(CQID_W'(cqid), 6);
+
+    // The write retires on its GO and WritePull, with its line in the D2H data sender.
+    wait_requests(D2H_RDCURR, target, 1, 400, "(2) the read of a retired write with its data held back");
+    for (waited = 0; waited < 400 && u_axi.b_done == b_before; waited++) begin
+      @(posedge clk_core);
+    end
+    if (u_axi.b_done == b_before) begin
+      bench_fail("(2) no B for a write that has its GO and WritePull while its data waits for a D2H data credit");
+    end
+    u_host.hold_credit[2] = 1'b0;
+    wait_r(41, reads + 1, "(2)");
+    if (last_rdata[41] != data) begin
+      bench_fail("(2) the read returned other data than the write allocated before it");
+    end
+    u_host.answer_writes = 1'b1;
+    settle("(2)");
+  endtask
+
+  task automatic case_reused_cqid();
+    logic [DATA_W-1:0] data [3];
+    int                cqids [3];
+    int                earlier;
+    int                count;
+    begin_case("(4) two writes retired with D2H data credits held, a third on a freed CQID while their data waits");
+    set_round_trip(20);
+    drain_credits(2, "(4)");
+    u_host.answer_writes = 1'b0;
+    earlier = u_host.requests_seen;
+    for (int index = 0; index < 2; index++) begin
+      data[index] = line_pattern(64'hA400 + index);
+      u_axi.queue_write_data(8'(48 + index), byte_addr(9, 8 + index), data[index], '1, 1'b0);
+    end
+    // The other entries stay busy, so the third write can only take a freed one.
+    for (int line = 2; line < TRACKER_DEPTH; line += 2) begin
+      u_axi.queue_write(8'd50, byte_addr(9, 8 + line), 2, 1'b0, 0);
+    end
+    for (int waited = 0; waited < 4000 && u_host.requests_seen < earlier + TRACKER_DEPTH; waited++) begin
+      @(posedge clk_core);
+    end
+    cqids[0] = newest_request(D2H_ITOMWR, line_addr(9, 8));
+    cqids[1] = newest_request(D2H_ITOMWR, line_addr(9, 9));
+    u_host.send_pull(CQID_W'(cqids[0]), 1);
+    u_host.send_go(CQID_W'(cqids[0]), 2);
+    u_host.send_pull(CQID_W'(cqids[1]), 3);
+    u_host.send_go(CQID_W'(cqids[1]), 4);
+    wait_core(40);
+
+    data[2] = line_pattern(64'hA402);
+    u_axi.queue_write_data(8'd52, byte_addr(9, 100), data[2], '1, 1'b0);
+    wait_request(D2H_ITOMWR, line_addr(9, 100), 2000, "(4)", cqids[2]);
+    note($sformatf("(4) the first two writes took CQIDs %0d and %0d, the third %0d", cqids[0], cqids[1], cqids[2]));
+    u_host.send_pull(CQID_W'(cqids[2]), 1);
+    u_host.send_go(CQID_W'(cqids[2]), 2);
+    wait_core(40);
+    u_host.hold_credit[2] = 1'b0;
+    wait_core(60);
+    for (int index = 0; index < 3; index++) begin
+      if (u_host.read_line(line_addr(9, index < 2 ? 8 + index : 100)) != data[index]) begin
+        bench_fail($sformatf("(4) the data of write %0d on CQID %0d did not reach host memory", index, cqids[index]));
+      end
+    end
+
+    count = 0;
+    for (int line = 2; line < TRACKER_DEPTH; line++) begin
+      u_host.answer_write(CQID_W'(newest_request(D2H_ITOMWR, line_addr(9, 8 + line))), 1 + 2 * count, 2 + 2 * count);
+      count++;
+    end
+    u_host.answer_writes = 1'b1;
+    settle("(4)");
+  endtask
+
+  // GO and WritePull of two writes in either order, retiring one or two core
+  // cycles apart, with the third AW landing among them.
+  task automatic case_b_order();
+    int first;
+    int second;
+    int line;
+    begin_case("(5) two one-line writes retiring within two core cycles, a third AW right after, BREADY low");
+    set_round_trip(20);
+    for (int variant = 0; variant < 8; variant++) begin
+      line = 128 + 3 * variant;
+      u_axi.bready_percent = 0;
+      u_host.answer_writes = 1'b0;
+      u_axi.queue_write(8'(64 + 3 * variant), byte_addr(9, line), 1, 1'b0, 0);
+      u_axi.queue_write(8'(65 + 3 * variant), byte_addr(9, line + 1), 1, 1'b0, 0);
+      wait_request(D2H_ITOMWR, line_addr(9, line), 2000, "(5)", first);
+      wait_request(D2H_ITOMWR, line_addr(9, line + 1), 2000, "(5)", second);
+      @(posedge clk_fab);
+      after_edge();
+      case (variant % 4)
+        0: begin
+          u_host.send_go(CQID_W'(first), 1);
+          u_host.send_go(CQID_W'(second), 2);
+          u_host.send_pull(CQID_W'(first), 3);
+          u_host.send_pull(CQID_W'(second), 4);
+        end
+        1: begin
+          u_host.send_go(CQID_W'(first), 1);
+          u_host.send_go(CQID_W'(second), 2);
+          u_host.send_pull(CQID_W'(second), 3);
+          u_host.send_pull(CQID_W'(first), 4);
+        end
+        2: begin
+          u_host.send_pull(CQID_W'(first), 1);
+          u_host.send_pull(CQID_W'(second), 2);
+          u_host.send_go(CQID_W'(first), 3);
+          u_host.send_go(CQID_W'(second), 4);
+        end
+        default: begin
+          u_host.send_pull(CQID_W'(first), 1);
+          u_host.send_pull(CQID_W'(second), 2);
+          u_host.send_go(CQID_W'(second), 3);
+          u_host.send_go(CQID_W'(first), 4);
+        end
+      endcase
+      u_host.answer_writes = 1'b1;
+      if (variant >= 4) begin
+        wait_fab(1);
+        after_edge();
+      end
+      u_axi.queue_write(8'(66 + 3 * variant), byte_addr(9, line + 2), 1, 1'b0, 0);
+      wait_core(80);
+      if (!axi_bvalid) begin
+        bench_fail("(5) no B offered for two retired writes while BREADY is low");
+      end
+      u_axi.bready_percent = 100;
+      settle("(5)");
+    end
+  endtask
+
+  task automatic case_same_cycle_read_write();
+    logic [LINE_ADDR_W-1:0] target;
+    logic [DATA_W-1:0]      data;
+    longint                 retire;
+    longint                 issued;
+    int                     cqid;
+    int                     reads;
+    begin_case("(7) AW, W and AR to one line in one fabric cycle");
+    set_round_trip(20);
+    for (int variant = 0; variant < 2; variant++) begin
+      target = line_addr(9, 160 + variant);
+      data   = line_pattern(64'hA700 + variant);
+      reads  = r_count_by_id[42];
+      u_host.go_delay   = (variant == 0) ? 10 : 30;
+      u_host.pull_delay = (variant == 0) ? 30 : 10;
+      @(posedge clk_fab);
+      after_edge();
+      u_axi.queue_write_data(8'd43, byte_addr(9, 160 + variant), data, '1, 1'b0);
+      u_axi.queue_read(8'd42, byte_addr(9, 160 + variant), 1);
+      wait_r(42, reads + 1, "(7)");
+      if (u_board.last_aw_cycle != u_board.last_ar_cycle || u_board.last_w_cycle != u_board.last_ar_cycle) begin
+        bench_fail($sformatf("(7) AW at cycle %0d, W at %0d and AR at %0d are not in one fabric cycle",
+                             u_board.last_aw_cycle, u_board.last_w_cycle, u_board.last_ar_cycle));
+      end
+      cqid   = newest_request(D2H_ITOMWR, target);
+      retire = (u_board.last_go_cycle[cqid] > u_board.last_pull_cycle[cqid]) ? u_board.last_go_cycle[cqid]
+                                                                              : u_board.last_pull_cycle[cqid];
+      issued = newest_request_cycle(D2H_RDCURR, target);
+      if (issued <= retire) begin
+        bench_fail($sformatf("(7) RdCurr for 0x%0h at cycle %0d, before the write of the same fabric cycle retired at %0d",
+                             target, issued, retire));
+      end
+      if (last_rdata[42] != data) begin
+        bench_fail("(7) the read of the same fabric cycle as a write to its line did not return the written data");
+      end
+      settle("(7) read and write");
+    end
   endtask
 
   // ==========================================================================
@@ -645,18 +1031,201 @@
     u_axi.queue_write(8'd12, {page, 6'd44, 6'd0}, 1, 1'b1, 0);
     wait_request(D2H_DIRTYEVICT, {page, 6'd44}, 2000, "write during the walk", count);
     u_host.send_go(CQID_W'(count), 30);
+    u_host.snoop_yield = 0;
     wait_core(27);
     u_host.snoop({page, 6'd44}, H2D_SNPDATA);
     wait_core(40);
+    u_host.snoop_yield = 8;
     u_host.send_pull(CQID_W'(count), 60);
     u_host.answer_writes = 1'b1;
     wait_walk_done(8000, "clears ahead of the walker", seen);
     clear_done();
-    if (u_board.walk_rerequests != earlier) begin
-      bench_fail($sformatf("the walker asked %0d times again for lines that nothing cleared after their request",
-                           u_board.walk_rerequests - earlier));
+    // Line 2's request is allocated at the start, chained behind the open
+    // write, so the snoop of line 2 may make it stale. The other snooped lines
+    // are not yet allocated.
+    for (int line = 0; line < WALK_LINES; line++) begin
+      if (line != 2 && count_requests(D2H_RDOWNNODATA, {page, 6'(line)}) > 1) begin
+        bench_fail($sformatf("the walker asked again for line %0d, which nothing cleared after its allocation", line));
+      end
     end
     settle("clears ahead of the walker");
+
+    case_walk_behind_credits();
+    case_walk_snoop_held();
+    case_walk_write_sweep();
+  endtask
+
+  // ==========================================================================
+  // Counterexamples of the protocol models on a walk
+  // ==========================================================================
+  task automatic case_walk_behind_credits();
+    logic [PAGE_ADDR_W-1:0] page;
+    longint                 seen;
+    page = 40'h12_3456_7807;
+    begin_case("(1) a walk held by D2H request credits, then a DMA write to line 0 of its page");
+    set_round_trip(40);
+    u_host.pull_delay = 20;
+    drain_credits(0, "(1)");
+    start_walk(page);
+    // The start has reached the core and the walker holds its first requests.
+    wait_pclk(30);
+    expect_status(2'b01, "(1) with the walk waiting for request credits");
+    u_axi.queue_write(8'd13, {page, 6'd0, 6'd0}, 1, 1'b0, 0);
+    wait_fab(40);
+    u_host.hold_credit[0] = 1'b0;
+    wait_requests(D2H_RDOWNNODATA, {page, 6'd0}, 2, 4000,
+                  "(1) a write allocated after the walk's request for line 0 makes its GO stale");
+    wait_walk_done(8000, "(1)", seen);
+    check_page_granted(page, "(1)");
+    clear_done();
+    settle("(1)");
+  endtask
+
+  task automatic case_walk_snoop_held();
+    logic [PAGE_ADDR_W-1:0] page;
+    longint                 seen;
+    int                     cqid;
+    page = 40'h12_3456_7808;
+    begin_case("(3) a snoop of walk line 0 as the walk starts, with D2H response credits held");
+    set_round_trip(40);
+    drain_credits(1, "(3)");
+    start_walk(page);
+    wait_request(D2H_RDOWNNODATA, {page, 6'd0}, 4000, "(3)", cqid);
+    u_host.snoop({page, 6'd0}, H2D_SNPINV);
+    wait_core(200);
+    u_host.hold_credit[1] = 1'b0;
+    wait_walk_done(8000, "(3)", seen);
+    check_page_granted(page, "(3)");
+    if (count_requests(D2H_RDOWNNODATA, {page, 6'd0}) < 2) begin
+      bench_fail("(3) the walker did not request line 0 again after a snoop that followed its request");
+    end
+    clear_done();
+    settle("(3)");
+  endtask
+
+  // First request of one opcode for one line since walk_scan_from, or -1
+  function automatic longint first_request_cycle(logic [2:0] opcode, logic [LINE_ADDR_W-1:0] addr);
+    longint first;
+    first = longint'(u_host.requests_seen) - longint'(u_host.requests.size());
+    for (int index = 0; index < u_host.requests.size(); index++) begin
+      if (first + longint'(index) >= walk_scan_from && u_host.requests[index].opcode == opcode
+          && u_host.requests[index].addr == addr) begin
+        return u_host.requests[index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One walk of a sweep. The walker holds lines 0 to 7 with no GO. The GO for
+  // line 0 reaches the pins at base + 24 + go_shift, and the AW of a one-line
+  // write to the target line at base + 24 + aw_shift (aw_shift even).
+  longint sweep_go;
+  longint sweep_aw;
+  longint sweep_walk_request;
+  longint sweep_write_request;
+
+  task automatic sweep_walk(logic [PAGE_ADDR_W-1:0] page, int target, int go_shift, int aw_shift, string what);
+    int     cqid;
+    int     count;
+    int     writes_before;
+    longint base;
+    longint seen;
+    walk_scan_from = longint'(u_host.requests_seen);
+    writes_before  = count_requests(D2H_ITOMWR, {page, 6'(target)});
+    u_host.answer_walks = 1'b0;
+    reg_write(REG_WALK_CMD, 32'h1);
+    for (int waited = 0; waited < 4000 && walk_requests_seen() < WALK_OUTSTANDING; waited++) begin
+      @(posedge clk_core);
+    end
+    wait_core(10);
+    cqid = newest_request(D2H_RDOWNNODATA, {page, 6'd0});
+    mark_answered({page, 6'd0});
+
+    @(posedge clk_fab);
+    after_edge();
+    base = now_cycle;
+    u_host.send_go(CQID_W'(cqid), 24 + go_shift);
+    wait_fab((20 + aw_shift) / 2);
+    after_edge();
+    u_axi.queue_write(8'd14, {page, 6'(target), 6'd0}, 1, 1'b0, 0);
+    // Both are read before the freed entry can take a write and its GO.
+    while (now_cycle <= base + 24 + ((go_shift > aw_shift) ? go_shift : aw_shift)) begin
+      @(posedge clk_core);
+    end
+    sweep_go = u_board.last_go_cycle[cqid];
+    sweep_aw = u_board.last_aw_cycle;
+    wait_core(20);
+
+    answer_walk(64'h0, count, 1);
+    u_host.answer_walks = 1'b1;
+    wait_requests(D2H_ITOMWR, {page, 6'(target)}, writes_before + 1, 4000, $sformatf("%s: the ItoMWr must leave", what));
+    wait_walk_done(8000, what, seen);
+    check_page_granted(page, what);
+    sweep_walk_request  = first_request_cycle(D2H_RDOWNNODATA, {page, 6'(target)});
+    sweep_write_request = first_request_cycle(D2H_ITOMWR, {page, 6'(target)});
+    clear_done();
+    settle(what);
+  endtask
+
+  task automatic case_walk_write_sweep();
+    logic [PAGE_ADDR_W-1:0] page;
+    bit                     offsets_seen [9];
+    bit                     orders_seen [2];
+    longint                 walk_turn;
+    longint                 write_turn;
+    int                     centre;
+    string                  what;
+    page = 40'h12_3456_7809;
+    set_round_trip(10);
+    u_host.walk_delay = 6;
+    set_page(page);
+    wait_pclk(12);
+    walk_turn  = 1000;
+    write_turn = 1000;
+
+    begin_case("(6) DMA write to walk line 0 with its AW from 4 core cycles before to 4 after the line's GO");
+    for (int offset = -4; offset <= 4; offset++) begin
+      what = $sformatf("(6) AW %0d core cycles from the GO", offset);
+      sweep_walk(page, 0, -offset, 0, what);
+      note($sformatf("%s: GO at %0d, AW at %0d, ItoMWr at %0d", what, sweep_go, sweep_aw, sweep_write_request));
+      if (sweep_aw - sweep_go >= -4 && sweep_aw - sweep_go <= 4) begin
+        offsets_seen[sweep_aw - sweep_go + 4] = 1'b1;
+      end
+      // The walker's request for line 8 and an unblocked write's request, each from its cause
+      if (offset > 0) begin
+        if (first_request_cycle(D2H_RDOWNNODATA, {page, 6'd8}) - sweep_go < walk_turn) begin
+          walk_turn = first_request_cycle(D2H_RDOWNNODATA, {page, 6'd8}) - sweep_go;
+        end
+        if (sweep_write_request - sweep_aw < write_turn) begin
+          write_turn = sweep_write_request - sweep_aw;
+        end
+      end
+    end
+    foreach (offsets_seen[index]) begin
+      if (!offsets_seen[index]) begin
+        bench_fail($sformatf("(6) the sweep never placed the AW %0d core cycles from the GO", index - 4));
+      end
+    end
+
+    // An AW this far after the GO allocates the write in the cycle in which the
+    // walker allocates line 8, give or take the turns of the issue arbiter.
+    centre = int'(walk_turn - write_turn);
+    centre = centre - (((centre % 2) + 2) % 2);
+    note($sformatf("(7) walker request %0d and write request %0d core cycles after their causes, AW sweep centred %0d after the GO",
+                   walk_turn, write_turn, centre));
+    begin_case("(7) DMA write to walk line 8 allocated around the cycle in which the walker allocates it");
+    for (int step = -2; step <= 2; step++) begin
+      what = $sformatf("(7) AW %0d core cycles from the GO of line 0", centre + 2 * step);
+      sweep_walk(page, 8, 0, (centre + 2 * step < -20) ? -20 : centre + 2 * step, what);
+      note($sformatf("%s: GO at %0d, AW at %0d, RdOwnNoData at %0d, ItoMWr at %0d", what, sweep_go, sweep_aw,
+                     sweep_walk_request, sweep_write_request));
+      orders_seen[int'(sweep_write_request >= 0 && sweep_write_request < sweep_walk_request)] = 1'b1;
+    end
+    if (!orders_seen[0] || !orders_seen[1]) begin
+      bench_fail($sformatf("(7) the sweep left the write to line 8 %s the walker's request in every step",
+                           orders_seen[1] ? "ahead of" : "behind"));
+    end
+    set_round_trip(128);
   endtask
 
   // ==========================================================================
@@ -664,6 +1233,7 @@
   // ==========================================================================
   task automatic test_errors();
     int cqid;
+    int earlier;
     longint requests_at_start;
     logic [31:0] value;
     logic [LINE_ADDR_W-1:0] target;
@@ -683,6 +1253,21 @@
     wait_core(100);
     check_error_count("stray messages");
     settle("stray messages");
+
+    begin_case("a dropped response and dropped H2D data in one core cycle count twice");
+    for (int pair = 0; pair < 2; pair++) begin
+      earlier = u_board.double_drops;
+      u_host.hold_injected = 1'b1;
+      u_host.inject_response(pair == 0 ? H2D_GO : 2'd2, pair == 0 ? 12'h009 : 12'h10C, '0);
+      u_host.inject_data(pair == 0 ? 12'h002 : 12'h1F0, line_pattern(64'h9010 + pair));
+      wait_core(20);
+      u_host.hold_injected = 1'b0;
+      wait_core(20);
+      if (u_board.double_drops != earlier + 1) begin
+        bench_fail("the dropped response and H2D data did not reach the pins in one cycle");
+      end
+      check_error_count("two drops in one cycle");
+    end
 
     begin_case("a second GO, a second WritePull and a WritePull for a walk entry");
     u_host.answer_writes = 1'b0;
@@ -734,6 +1319,23 @@
     if (u_board.d2h_req_lines != requests_at_start) begin
       bench_fail($sformatf("unsupported bursts sent %0d link requests", u_board.d2h_req_lines - requests_at_start));
     end
+
+    begin_case("unsupported read bursts of 256 beats, alone and behind 237 read lines held");
+    u_axi.queue_read(8'd12, byte_addr(3, 0), 256, 3'd5, 2'd1);
+    u_axi.queue_read(8'd13, byte_addr(3, 0), 256, 3'd6, 2'd2);
+    settle("long unsupported bursts");
+    u_host.read_gate = 1'b0;
+    requests_at_start = u_board.rdcurr_lines;
+    for (int burst = 0; burst < 15; burst++) begin
+      u_axi.queue_read(8'(14 + burst), byte_addr(4, 16 * burst), burst < 14 ? 16 : 13);
+    end
+    for (int waited = 0; waited < 3000 && u_board.rdcurr_lines < requests_at_start + 237; waited++) begin
+      @(posedge clk_core);
+    end
+    u_axi.queue_read(8'd30, byte_addr(3, 0), 64, 3'd5, 2'd1);
+    wait_core(400);
+    u_host.read_gate = 1'b1;
+    settle("unsupported burst behind held reads");
 
     begin_case("partial lines: no strobe, one strobe, dirty evictions, W before AW");
     u_axi.queue_write_data(8'd12, byte_addr(3, 80), line_pattern(64'h9100), 64'h0, 1'b0);
@@ -1045,15 +1647,22 @@
       clear_done();
     end
 
-    begin_case("finding 5: rst_apb_n in each pclk cycle of a control-word handshake");
-    for (int offset = 0; offset < 8; offset++) begin
-      page = 40'h00_0000_0C00 + PAGE_ADDR_W'(offset);
+    begin_case("finding 5: rst_apb_n in each pclk cycle of a control-word handshake of either parity");
+    for (int step = 0; step < 16; step++) begin
+      int offset;
+      offset = step % 8;
+      page   = 40'h00_0000_0C00 + PAGE_ADDR_W'(step);
+      // One more control word first gives the handshake the other parity.
+      if (step >= 8) begin
+        reg_write(REG_WALK_PAGE_HI, 32'h0);
+        wait_pclk(16);
+      end
       reg_write(REG_WALK_PAGE_LO, page[31:0]);
       wait_pclk(offset);
       reset_apb(4);
       wait_pclk(16);
       reg_write(REG_WALK_CMD, 32'h1);
-      wait_walk_done(4000, $sformatf("handshake sweep, pclk offset %0d", offset), seen);
+      wait_walk_done(4000, $sformatf("handshake sweep, pclk offset %0d, parity %0d", offset, step / 8), seen);
       clear_done();
     end
     settle("reset sweep");
@@ -1117,8 +1726,9 @@
       "workload", "long_round_trip", "random": limit = 25000;
       "latency":                              limit = 10000;
       "landing_buffer":                       limit = 40000;
-      "same_line", "reset_minimum":           limit = 15000;
-      "page_walk":                            limit = 30000;
+      "reset_minimum":                        limit = 15000;
+      "same_line":                            limit = 40000;
+      "page_walk":                            limit = 60000;
       "errors":                               limit = 150000;
       "reset_alone":                          limit = 70000;
       default:                                limit = 80000;
