@@ -8,3 +8,4 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 -include $(TOOLS_DIR)synth.mk
 -include $(TOOLS_DIR)pnr.mk
 -include $(TOOLS_DIR)equiv.mk
+-include $(TOOLS_DIR)checks.mk
