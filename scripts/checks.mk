@@ -1,0 +1,149 @@
+# ----------------------------------------------------------------------------
+# checks.mk
+# The project's own checks of the final layout
+# ----------------------------------------------------------------------------
+OWN_CHECKS_DIR  ?= $(BUILD)/own-checks
+FINAL_NETLIST   ?= $(FLOW_BUILD)/final.v
+FINAL_DEF       ?= $(FLOW_BUILD)/final.def
+START_DB        ?= $(FLOW_BUILD)/4_pdn.odb
+CHECK_DESIGN    ?= design.json
+CHECK_SDC_FUNC  ?= constraints/func.sdc
+CHECK_SDC_SHIFT ?= constraints/shift.sdc
+CHECK_THREADS   ?= 4
+
+OWN_CHECKS := scan-shift reset-unknowns hold-area slvt-share clock-tree start-utilization clock-slew
+
+# ============================================================================
+# Views
+# ============================================================================
+CHECK_LEFS   := $(TECH_LEF) \
+                $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv
+RTL_MODELS   := tb/models/icg_cell.sv
+
+# Libraries of one corner, all three thresholds, with the macros' views last.
+# The macros have a typical view alone, which serves every corner.
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+              $(LIB_DIR)/fakeram_256x128.lib \
+              $(LIB_DIR)/fakeram7_64x28.lib
+
+# OpenROAD session of a clock check on the final DEF
+define open_layout_check
+	mkdir -p $(OWN_CHECKS_DIR)/$(1)
+	CHECK_DEF=$(FINAL_DEF) \
+	CHECK_LEFS="$(CHECK_LEFS)" \
+	CHECK_LIBS_SS="$(call corner_libs,SS)" \
+	CHECK_LIBS_TT="$(call corner_libs,TT)" \
+	CHECK_LIBS_FF="$(call corner_libs,FF)" \
+	CHECK_SDC=$(CHECK_SDC_FUNC) \
+	CHECK_SDC_FUNC=$(CHECK_SDC_FUNC) \
+	CHECK_SDC_SHIFT=$(CHECK_SDC_SHIFT) \
+	CHECK_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
+	CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	CHECK_THREADS=$(CHECK_THREADS) \
+	CHECK_WORK=$(OWN_CHECKS_DIR)/$(1) \
+	openroad -no_init -exit scripts/check_$(subst -,_,$(1)).tcl
+endef
+
+# ============================================================================
+# Checks
+# ============================================================================
+.PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS))
+
+check-scan-shift:
+	python3 -B scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) \
+	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+	  --work $(OWN_CHECKS_DIR)/scan-shift --simulate '$(CHECK_SIM_NETLIST)'
+
+# The RTL and the netlist run one after the other. A case that empties
+# FINAL_NETLIST or CHECK_DESIGN runs the other alone.
+check-reset-unknowns:
+	python3 -B scripts/check_reset_unknowns.py \
+	  $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN) --rtl-models $(RTL_MODELS)) \
+	  $(if $(FINAL_NETLIST),--netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) --cell-models $(CELL_MODELS)) \
+	  --macro-models $(MACRO_MODELS) --work $(OWN_CHECKS_DIR)/reset-unknowns \
+	  --simulate-rtl '$(CHECK_SIM_RTL)' --simulate-netlist '$(CHECK_SIM_NETLIST)'
+
+check-hold-area:
+	python3 -B scripts/check_hold_area.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS)
+
+check-slvt-share:
+	python3 -B scripts/check_slvt_share.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS)
+
+check-clock-tree:
+	$(call open_layout_check,clock-tree)
+
+check-clock-slew:
+	$(call open_layout_check,clock-slew)
+
+check-start-utilization:
+	CHECK_START_DB=$(START_DB) $(CHECK_DB_READER) scripts/check_start_utilization.tcl
+
+# Every check runs, and the table gives each verdict and figure.
+own-checks:
+	mkdir -p $(OWN_CHECKS_DIR)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory check-$$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(OWN_CHECKS_DIR)/$$check.status; \
+	done
+	python3 -B scripts/own_checks_table.py $(OWN_CHECKS_DIR) $(OWN_CHECKS)
+
+# make signoff runs the own checks beside the sign-off command.
+.PHONY: signoff
+signoff: own-checks
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each sed case names its check and the message with which it must fail, and
+# changes a copy of the final netlist, of the RTL or of the constraints. The
+# last two cases give a check a database of the wrong stage.
+OWN_CASES_DIR := $(OWN_CHECKS_DIR)/cases
+OWN_CASES     := $(wildcard tests/cases/own_*.sed)
+PLACED_DEF    ?= $(FLOW_BUILD)/7_detail_place.def
+
+# $(call expect_failure,CHECK,CASE,MESSAGE,VARIABLES)
+define expect_failure
+	if $(MAKE) --no-print-directory check-$(1) $(4) OWN_CHECKS_DIR=$(OWN_CASES_DIR)/$(2) \
+	    > $(OWN_CASES_DIR)/$(2).log 2>&1; then \
+	  echo "$(2): passed, but must fail"; exit 1; \
+	elif ! grep -qF "$(3)" $(OWN_CASES_DIR)/$(2).log; then \
+	  echo "$(2): failed without '$(3)'"; tail -n 5 $(OWN_CASES_DIR)/$(2).log; exit 1; \
+	fi; \
+	echo "$(2): $$(grep -F "$(3)" $(OWN_CASES_DIR)/$(2).log | head -n 1)"
+endef
+
+own-checks-cases:
+	mkdir -p $(OWN_CASES_DIR)
+	for recipe in $(OWN_CASES); do \
+	  name=$$(basename $$recipe .sed); \
+	  check=$$(sed -n 's/^# check: //p' $$recipe); \
+	  expect=$$(sed -n 's/^# expect: //p' $$recipe); \
+	  target=$$(sed -n 's/^# file: //p' $$recipe); \
+	  copy=$(OWN_CASES_DIR)/$$name.input; \
+	  rm -rf $$copy; mkdir -p $$copy; \
+	  case $$name in \
+	    *.netlist) \
+	      original=$(FINAL_NETLIST); changed=$$copy/final.v; \
+	      variables="FINAL_NETLIST=$$changed CHECK_DESIGN=" ;; \
+	    *.rtl) \
+	      cp -r design.json rtl $$copy; original=$$target; changed=$$copy/$$target; \
+	      variables="CHECK_DESIGN=$$copy/design.json FINAL_NETLIST=" ;; \
+	    *.constraints) \
+	      cp -r constraints $$copy; original=$$target; changed=$$copy/$$target; \
+	      variables="CHECK_SDC_FUNC=$$copy/$(CHECK_SDC_FUNC) CHECK_SDC_SHIFT=$$copy/$(CHECK_SDC_SHIFT)" ;; \
+	    *) echo "$$name: unknown kind of case"; exit 1 ;; \
+	  esac; \
+	  sed -f $$recipe $$original > $$changed || exit 1; \
+	  if cmp -s $$original $$changed; then echo "$$name: the recipe changes nothing"; exit 1; fi; \
+	  $(call expect_failure,$$check,$$name,$$expect,$$variables); \
+	done
+	$(call expect_failure,clock-tree,own_clock_tree_placed,insertion,FINAL_DEF=$(PLACED_DEF))
+	$(call expect_failure,start-utilization,own_start_before_swap,outside 53%,START_DB=$(FLOW_BUILD)/2_floorplan.odb)
