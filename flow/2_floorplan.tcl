@@ -84,11 +84,37 @@ proc find_macros {master_name path_pattern count} {
   return [lsort -command {apply {{a b} {expr {[bank_index $a] - [bank_index $b]}}}} $found]
 }
 
+# Shift in y that puts the macro's signal pins on the tracks of their layer.
+# The router finds no way into a pin that lies between tracks.
+proc pin_track_shift {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set shape  [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set tracks [[[block] findTrackGrid [$shape getTechLayer]] getGridY]
+    set box    [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best   [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $centre) < abs($best - $centre)} {
+        set best $track
+      }
+    }
+    return [expr {$best - $centre}]
+  }
+  return 0
+}
+
 proc place_fixed {inst x y orient} {
   $inst setOrient $orient
+  # Placed once on the rows, so that its pins can be measured, then moved
+  # onto the tracks
   $inst setLocation [dbu [snap_x $x]] [dbu [snap_y $y]]
+  $inst setLocation [dbu [snap_x $x]] [expr {[dbu [snap_y $y]] + [pin_track_shift $inst]}]
   $inst setPlacementStatus FIRM
-  puts [format "Macro %-40s %-5s %8.3f %8.3f" [$inst getName] $orient [snap_x $x] [snap_y $y]]
+  lassign [$inst getLocation] left bottom
+  puts [format "Macro %-40s %-5s %8.3f %8.3f" [$inst getName] $orient [microns $left] [microns $bottom]]
 }
 
 # Pins are on the left edge in R0, so MY faces east and R0 faces west: each

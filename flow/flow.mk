@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # flow.mk
-# Layout stages through detailed placement
+# Layout stages, GDS and the sign-off run
 # ----------------------------------------------------------------------------
 FLOW_BUILD   ?= $(BUILD)/flow
 FLOW_SDC     ?= constraints/func.sdc
@@ -19,7 +19,18 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
              $(LIB_DIR)/fakeram_256x128.lib \
              $(LIB_DIR)/fakeram7_64x28.lib
 
-export PLATFORM_DIR SLOW_LIBS
+# Fast corner, from the clock trees on. The macros have one view, which
+# serves both corners.
+FAST_LIBS := $(foreach vt,LVT RVT SLVT, \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+             $(LIB_DIR)/fakeram_256x128.lib \
+             $(LIB_DIR)/fakeram7_64x28.lib
+
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES   := $(FLOW_SDC) $(wildcard constraints/*.tcl)
@@ -52,9 +63,38 @@ $(FLOW_BUILD)/6_scan_stitch.odb: flow/6_scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BU
 $(FLOW_BUILD)/7_detail_place.odb: flow/7_detail_place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_scan_stitch.odb
 	$(call pnr_stage,7_detail_place)
 
+$(FLOW_BUILD)/8_cts.odb: flow/8_cts.tcl $(FLOW_COMMON) $(PNR_HOOKS) $(FLOW_BUILD)/7_detail_place.odb
+	$(call pnr_stage,8_cts)
+
+$(FLOW_BUILD)/9_route.odb: flow/9_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_cts.odb
+	$(call pnr_stage,9_route)
+
+$(FLOW_BUILD)/10_final.odb: flow/10_final.tcl $(FLOW_COMMON) $(FLOW_BUILD)/9_route.odb
+	$(call pnr_stage,10_final)
+
 # The DEF and netlists are written with the databases.
 $(FLOW_BUILD)/5_global_place.v: $(FLOW_BUILD)/5_global_place.odb
 $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/7_detail_place.v: $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/10_final.odb
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The routed DEF with the kit's cell layouts. The SRAM models have no layout
+# and stay empty cells.
+CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py \
+	  -rd def=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd empty='fakeram.*' \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	tail -n 1 $(FLOW_BUILD)/logs/gds.log
 
 # ============================================================================
 # Picture
@@ -70,9 +110,40 @@ $(PLACED_PICTURE): $(FLOW_BUILD)/7_detail_place.def flow/picture.tcl flow/shrink
 	  || { tail -n 20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 	python3 flow/shrink_picture.py $(FLOW_BUILD)/placement_large.png $@ 2
 
-.PHONY: synth floorplan global_place place picture
-synth:        $(FLOW_BUILD)/1_synth.v
-floorplan:    $(FLOW_BUILD)/4_pdn.odb
-global_place: $(FLOW_BUILD)/5_global_place.odb
-place:        $(FLOW_BUILD)/7_detail_place.odb
-picture:      $(PLACED_PICTURE)
+LAYOUT_PICTURE ?= doc/layout.png
+
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/shrink_picture.py flow/settings.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_BUILD)/layout_large.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/logs/layout_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_BUILD)/logs/layout_picture.log; exit 1; }
+	python3 flow/shrink_picture.py $(FLOW_BUILD)/layout_large.png $@ 2
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every stage is built from the checkout, then judged as a whole. The
+# project's own checks of the final layout join as prerequisites of this
+# target from their own make file, after the files below. Four jobs keep a
+# run of some 100,000 cells within the machine's memory.
+SIGNOFF_CONFIG ?= signoff/sivash_dcb.toml
+SIGNOFF_OUT    ?= $(BUILD)/signoff
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v \
+                  $(FLOW_BUILD)/final.gds
+
+.PHONY: signoff
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+.PHONY: synth floorplan global_place place cts route final gds picture layout_picture
+synth:          $(FLOW_BUILD)/1_synth.v
+floorplan:      $(FLOW_BUILD)/4_pdn.odb
+global_place:   $(FLOW_BUILD)/5_global_place.odb
+place:          $(FLOW_BUILD)/7_detail_place.odb
+cts:            $(FLOW_BUILD)/8_cts.odb
+route:          $(FLOW_BUILD)/9_route.odb
+final:          $(FLOW_BUILD)/10_final.odb
+gds:            $(FLOW_BUILD)/final.gds
+picture:        $(PLACED_PICTURE)
+layout_picture: $(LAYOUT_PICTURE)

@@ -19,7 +19,9 @@ set macro_lefs        [list \
                         $platform_dir/lef/fakeram_256x128.lef \
                         $platform_dir/lef/fakeram7_64x28.lef]
 set slow_libs         $::env(SLOW_LIBS)
+set fast_libs         $::env(FAST_LIBS)
 set wire_rc_script    $platform_dir/setRC.tcl
+set extraction_rules  $platform_dir/rcx_patterns.rules
 set track_script      $platform_dir/openRoad/make_tracks.tcl
 
 # Cells that the repairs may not choose. The small xp cells are barred for
@@ -116,3 +118,46 @@ set setup_repair      1
 set setup_margin      0
 set path_report_count 20
 set depth_path_count  1000
+
+# ============================================================================
+# 8 Clock trees
+# ============================================================================
+set corners           {slow fast}
+set clock_wire_layer  M5
+# SLVT buffers keep the insertion of the 22,000 core registers some 70 ps
+# under the LVT tree's, which came within a few ps of the limit.
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+                       BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew    15
+
+# SRAM clock pins and the leaf buffers in front of them
+set macro_clock_pin   clk
+set macro_clock_cell  BUFx4_ASAP7_75t_L
+set macro_clock_drive BUFx8_ASAP7_75t_L
+
+# Limits at the slow corner, in ps, for clk_core and clk_fab
+set insertion_limit   350
+set skew_limit        80
+
+# clk_fab is delayed at its root until its mean arrival at the crossing
+# registers lies within this window of clk_core's at both corners.
+set crossing_window   20
+set fab_delay_cell    BUFx4_ASAP7_75t_L
+set fab_delay_limit   8
+
+# Hold repair alone may use the kit's delay cells.
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin       2
+
+# ============================================================================
+# 9 Routing
+# ============================================================================
+set route_adjustment  0.25
+set route_hold_margin 0
+set route_slew_margin 20
+set route_cap_margin  10
+# Fill of every threshold voltage, as a filler must match the implant of the
+# cells beside it
+set fill_cells        {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                       DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route_end_iter    64

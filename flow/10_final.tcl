@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# 10_final.tcl
+# Final database, DEF, netlist and extracted timing
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+open_stage 9_route $corners
+
+# ============================================================================
+# Final views
+# ============================================================================
+# Written ahead of extraction, which drops the router's patches.
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+# The kit has one set of extraction rules, which serves both corners.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+read_spef  $build_dir/final.spef
+
+# Port budgets follow the tree on extracted wires.
+read_constraints
+read_spef $build_dir/final.spef
+
+report_checks -path_delay max -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/10_final_setup.rpt
+report_checks -path_delay min -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/10_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/10_final_limits.rpt
+
+stage_report 10_final
+corner_report 10_final
+save_stage 10_final
