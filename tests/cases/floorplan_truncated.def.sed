@@ -1,0 +1,3 @@
+# expect: no NETS section
+# The DEF ends before its nets.
+/^NETS /,$d
