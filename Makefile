@@ -7,10 +7,12 @@ BUILD ?= build
 
 .PHONY: help
 help:
-	@echo "make test      bench, coverage and mutants through sign-off"
-	@echo "make model     protocol models"
-	@echo "make place     flow through detailed placement"
-	@echo "make signoff   every stage and the whole sign-off run"
+	@echo "make test             bench, coverage and mutants through sign-off"
+	@echo "make model            protocol models"
+	@echo "make place            flow through detailed placement"
+	@echo "make equiv            placed netlist proved equal to the RTL"
+	@echo "make check-floorplan  placed layout against the floorplan and scan targets"
+	@echo "make signoff          every stage and the whole sign-off run"
 
 # Tool commands and options
 include tools/tools.mk
@@ -23,3 +25,24 @@ include tools/tools.mk
 
 # Flow stages
 -include flow/flow.mk
+
+# Floorplan and scan checks of the placed layout
+-include flow/checks.mk
+
+# The project's own checks of the final layout
+include scripts/checks.mk
+
+# ============================================================================
+# Tests
+# ============================================================================
+# The bench on the RTL, its coverage and its mutants, as sign-off judges them.
+# TEST_MUTANTS=no leaves the mutants out while the bench itself fails.
+SIGNOFF_CONFIG := signoff/sivash_dcb.toml
+TEST_MUTANTS   ?= yes
+comma          := ,
+TEST_CHECKS     = lock,design,bench,coverage$(if $(filter yes,$(TEST_MUTANTS)),$(comma)mutants)
+TEST_OUT       ?= $(BUILD)/signoff-test
+
+.PHONY: test
+test:
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out $(TEST_OUT)

@@ -1,0 +1,10 @@
+date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,utilization_pct,record,note
+2026-12-23,22:16,e65d1ee,development,7_detail_place (failed),341.0,0.0,,,,23925,4892.0,53.6,,slack and area after the scan stitch; stand-in units for the RTL not yet written; a write-buffer macro reached past the die edge and check_placement stopped the stage
+2026-12-23,22:53,e65d1ee,development,7_detail_place,58.6,0.0,,,,86747,15833.3,53.9,,first full-size run; flow and most RTL uncommitted
+2026-12-23,23:00,e65d1ee,development,7_detail_place,62.3,0.0,,,,86756,15910.5,54.5,,flow and most RTL uncommitted
+2026-12-23,23:15,e65d1ee,development,7_detail_place,-14.8,-14.8,,,,87983,16044.8,54.8,,flow and most RTL uncommitted
+2026-12-23,23:16,e65d1ee,development,7_detail_place,-14.8,-14.8,,,,87983,16044.8,54.8,,layout stages again on the same netlist; same figures
+2026-12-23,23:18,3efeb45,flow,7_detail_place,64.2,0.0,,,,87459,16049.3,54.3,2026-12-23_first_placement.rst,RTL of the working tree; global placement overflow 0.0985
+2026-12-23,23:22,3efeb45,clean repeat,7_detail_place,64.2,0.0,,,,87459,16049.3,54.3,2026-12-23_first_placement.rst,same tree from a clean folder with the synthesis stages written; same figures; placed netlist proved equal to the synthesized one; equivalence with the RTL inconclusive after 30 min on the tracker's array of recently sent entry numbers
+2026-12-24,01:00,c8e9df9,clean repeat,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,S 264.60 um at 52.9%; global placement overflow 0.0990; placed netlist proved equal to the RTL in 45 s; floorplan check 8 passed
+2026-12-24,02:49,767474c,CI trial,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,fresh clone with the working tree on 4 cores; same figures as the row before; placed netlist equal to the RTL in 62 s; floorplan check 8 passed; 19.0 min for all CI steps
