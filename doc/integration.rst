@@ -15,8 +15,8 @@ derivations behind the figures here in the Sivash-DCB specification.
 ==================
 
 The outline is a square of side S with its northeast quarter cut away. S is
-258.12 µm in the current layout, at a starting utilization of 53%, and is
-fixed at RTL freeze from the synthesized area. The corners of the L are
+264.60 µm, fixed at RTL freeze from the synthesized area at a starting
+utilization of 53%, so the die square is 70,013 µm² and the L 52,510 µm². The corners of the L are
 given below, from the southwest corner of the bounding square.
 
 .. table:: Corners of the outline

@@ -198,7 +198,7 @@ synthesis of the full RTL, at the same depth.
    ===============  =========  ==============================================================  =======  ===========
 
 The first synthesis counted 84,586 cells, 27,364 of them registers, and the
-current netlist has about 79,000. Of the tracker's count, the two CAM
+frozen RTL synthesizes to 83,783. Of the tracker's count, the two CAM
 search ports take about 6,200 cells each. Every register is mapped to a
 ``DFFHQNx*`` flop, which has a scan twin (``SDFHx*``) and only an inverted
 output (QN). An inverter is therefore added beside a register wherever the
@@ -227,6 +227,16 @@ Each buffer's macros are single-port. The port alternates between write and
 read on the two core cycles of each fabric cycle, which gives each side one
 line per fabric cycle. Each bank stores 128 bits of each line, so the four
 banks of a buffer share one address.
+
+4.1 RTL freeze
+--------------
+
+The RTL is frozen at the commit that made walk GOs stale from allocation
+(the last change to ``rtl/``), once the testbench passed every run with
+100% of lines and 99.8% of branches covered and the mutant bars met. The
+outline was then fixed from its synthesized area (section 9.1). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is recorded in ``runs/``.
 
 5 Pipeline budgets
 ==================
@@ -587,16 +597,18 @@ area and A\ :sub:`m` the macro area, S follows from
 A\ :sub:`c` = 9,500 µm² at 72 tracker entries and A\ :sub:`m` = 11,324 µm²,
 which gives S² = 52,390 µm² and S of about 229 µm.
 
-The first synthesis came out well above that estimate (section 4). The
-layout of the current netlist of about 79,000 cells has S = 258.12 µm at
-the same 53%, which puts A\ :sub:`c` at about 15,200 µm² after the scan
-swap. Each quarter is then a square of 129.06 µm, and the macros fill 23%
-of the L. S is fixed at RTL freeze from the synthesized area and joins the
-locked limits then, so 258.12 µm is not final.
+The first synthesis came out well above that estimate (section 4). At RTL
+freeze the synthesized netlist has 83,783 cells, and after the scan swap
+A\ :sub:`c` = 16,472 µm². With A\ :sub:`m` = 11,324 µm² the L must hold
+27,796 µm² at 53%, which gives 0.75 × S² = 52,445 µm². Rounded up to whole
+steps of 1.08 µm, so that the notch corner lies on the rows, S = 264.60 µm,
+the die square is 70,013 µm² and the L is 52,510 µm², at a starting
+utilization of 52.9%. Each quarter is a square of 132.30 µm, and the macros
+fill 22% of the L.
 
 A quarter holds the four macros of one buffer standing side by side as two
 facing pairs. They take 66.9 µm of its width and 84.0 µm of its height, and
-at S = 258.12 µm leave about 45 µm of the quarter's height, above and below
+at S = 264.60 µm leave about 48 µm of the quarter's height, above and below
 them, for the logic of the table in section 9.2.
 
 9.2 Regions
@@ -635,9 +647,9 @@ resets, the APB slave and the scan ports enter on the west edge. The full
 order is given in the Sivash-DCB integration notes, section 1.
 
 Pins on a vertical edge are on M4 and M6, and pins on a horizontal edge are
-on M5 and M7, clear of the M7 supply straps. At S = 258.12 µm the densest
+on M5 and M7, clear of the M7 supply straps. At S = 264.60 µm the densest
 edge (the notch's south edge, 669 pins) gives each layer a pin every
-0.39 µm, six tracks of M7. Signals route on M1 to M7.
+0.40 µm. Signals route on M1 to M7.
 
 10 Power grid
 =============
