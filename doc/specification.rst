@@ -967,6 +967,35 @@ netlist, and a check of the placed design against the floorplan and scan
 rules of sections 9 and 11. A target that is not met yet stands in
 ``signoff/pending`` with its figure.
 
+13.5 Known weaknesses
+---------------------
+
+The weaknesses below were found by the testbench, its mutants or by
+reasoning, and are kept as they are.
+
+.. table:: Known weaknesses
+
+   ==========================================  ============================================================
+   Weakness                                    Effect
+   ==========================================  ============================================================
+   read order in 16 classes                    The read buffer releases lines in AR order within 16 classes
+                                               of the AXI ID's low four bits, so two IDs of one class wait
+                                               for each other. Exact per-ID order would cost about 5,000
+                                               cells.
+   no margin on the H2D response channel       The channel carries a GO and a WritePull for every write line,
+                                               so a host that holds one GO back (behind its own snoop, say)
+                                               loses a line of the write rate in the measuring window
+                                               (999.8). The bench's host delays such a snoop instead.
+   five surviving mutants                      ``wr_buf`` free bit of slot 211 stuck at 1, ``tracker``
+                                               ``head_walk`` stuck at 0, a bit of ``fab_xing``'s write
+                                               occupancy, ``apb_xing``'s ``answer_synced`` in the restart,
+                                               and ``rd_buf``'s ``tail_known`` stuck at 1. No stimulus of the
+                                               bench reaches them; the bars are met without them.
+   three-entry snoop hold queue                ``snoop_resp`` reads its three-entry queue with a two-bit
+                                               pointer that never reaches 3. Synthesis warns, and the
+                                               equivalence job takes an unknown of the RTL as any value.
+   ==========================================  ============================================================
+
 14 Decisions
 ============
 
