@@ -2,72 +2,98 @@
 First full pass to GDS, 2026-12-24
 =====================================
 
-The first pass took the placed bridge through clock trees, timing repair
-at SS and FF, hold repair, global and detailed routing and the GDS merge,
-with the flow of commit e8b4711. The RTL was the working tree of 23:17 on
-2026-12-23. It predates three RTL changes that the bench called for (the
-H2D data credit turnaround, the link interface's data reset and walk
-staleness from allocation), so this layout is older than the frozen RTL,
-and its outline is the one of that netlist (S = 259.20 um, not the frozen
-264.60 um).
+The first pass took the bridge through clock trees, timing repair at SS
+and FF, hold repair, global and detailed routing and the GDS merge. A
+development layout of an older RTL came first (build folder ``backend``,
+flow of the working tree at 01:38). ``make signoff`` then rebuilt every
+stage from synthesis on the frozen RTL (commit 7903a04) between 01:44 and
+01:48, with the flow of the working tree then, whose later edits went into
+commit e8b4711, and ran the whole sign-off on that layout from 02:17 to
+04:41. The sign-off figures below are of that run.
 
 1 Figures
 =========
 
-The figures below are the layout's own timing at the end of the flow, with
-parasitics estimated from the routed wires. The whole sign-off run on this
-layout (``make signoff``) was started at 02:17 and had not finished when
-this record was written; its verdict goes into ``signoff/pending`` and
-this record once it ends.
+The two layouts are compared below. The development layout's figures are
+the layout tool's own, at estimated parasitics. The sign-off figures are
+from extracted parasitics at every corner.
 
-.. table:: Stage figures of the first full pass
+.. table:: Figures of the first full pass
 
-   ==================================  ==============  ==============
-   Figure                              After the tree  Final
-   ==================================  ==============  ==============
-   cells                               100,022         102,854
-   standard-cell area (um2)            17,110.2        17,296.1
-   utilization of the L                56.4%           56.8%
-   clk_core setup WNS at SS (ps)       +12.6           +28.2
-   clk_fab setup WNS at SS (ps)        +268.0          +278.3
-   clk_core hold WNS at FF (ps)        +6.1            +6.5
-   clk_core insertion / skew, SS (ps)  275.6 / 14.4    261.8 / 29.3
-   clk_fab insertion / skew, SS (ps)   268.3 / 12.7    256.6 / 22.9
-   hold cells, share of cell area      4.42%           none
-   SLVT share of cells                 5.0%            3.7%
-   router DRC violations               none            2,570
-   antenna violations                  none            0
-   ==================================  ==============  ==============
+   ==================================  ==================  ====================
+   Figure                              Development layout  Frozen RTL, sign-off
+   ==================================  ==================  ====================
+   outline side S                      259.20 um           264.60 um
+   synthesized cells                   78,988              83,783
+   placed cells                        102,854             105,717
+   standard-cell area (um2)            17,296.1            18,367.5
+   setup slack, func at SS             +28.2 ps (layout)   +40.0 ps
+   hold slack, worst corner            +6.5 ps at FF       +5.6 ps at FF
+   latest clock arrival, skew (SS)     261.8 / 29.3 ps     300.5 / 27.7 ps
+   hold cells, share of cell area      4.42% (after tree)  3.26% (after tree)
+   SLVT share of cells                 3.7%                3.4%
+   router violations against the       2,570               2,570
+   notch blockage
+   sign-off routing, DRC, LVS          not run             pass, pass, pass
+   static IR drop VDD / VSS            not run             4.22% / 2.08%
+   power, workload at SS               not run             72.9 mW
+   ==================================  ==================  ====================
 
-2 Failing items by class
-========================
+2 Sign-off verdict
+==================
 
-Router DRC. All 2,570 violations are at the link pins on the notch's two
-inner edges: 1,285 shorts and 1,285 end-of-line spacing faults, one pair
-for each pin, between the pin shape and the routing blockage that keeps
-wires out of the notch. Two lines of the report show the form:
+The run ended in SIGNOFF FAIL: 25 checks passed, six had nothing to judge
+(lock, frozen, antenna, rebuilt, levels, faults), two failed and one ended
+in an error. Its lines for those three were:
 
 .. code-block:: text
 
-   violation type: Short
-       srcs: net:h2d_req_addr[0] obstruction:
-       bbox = (129.6000, 131.5280) - (129.6000, 131.6320) on Layer M4
+   structure  unread_input : 3 unread inputs not listed under [[allow]]
+              what = "unread_input": axi_wlast, h2d_req_opcode[0], h2d_req_opcode[1]
+   ir         drop/VDD : 4.223 % (at most 3), 26.6 mV at u_tracker.u_payload.u_macro
+              (119.905, 124.368)
+   record     run : runs/signoff.csv has no row for sivash_dcb: run once with --record,
+              and commit it
 
-Diagnosis: the pins are drawn on the notch edge itself, so each touches the
-blockage that starts there. Closure will pull the blockage back from the
-edge by the pin depth plus the end-of-line spacing, or draw the pins one
-spacing inside the L, and check that no wire then enters the notch.
+Some of its passing lines:
 
-Layout older than the RTL. The sign-off rtl check compares the final
-netlist with the current RTL and will fail on this layout. Closure reruns
-every stage on the frozen RTL at S = 264.60 um.
+.. code-block:: text
 
-3 Not checked in this pass
+   slack setup/func/SS : 0.039957 ns (at least 0), u_tracker.walk_order_head[0]$_DFF_P_/QN
+         to u_tracker.entry_issued[30]$_DFF_P_/D
+   slack hold/func/SS : 0.021494 ns (at least 0)
+   clocks port_skew/func/SS/clk_core : 0.0093046 ns (at most 0.044445), 0 of 1315 port
+         registers over
+   clocks slew/func/TT : 28.041 ps (at most 60), 0 of 29657 pins over
+
+3 Diagnosis and closure by class
+================================
+
+Structure. The three inputs are unread by design: the slave counts the
+beats of a burst from AWLEN, and every snoop opcode is answered as an
+invalidating snoop. They are now listed under ``[[allow]]`` with these
+reasons, so the next run judges the rest of the netlist.
+
+IR drop. VDD drops 4.22% at the payload macro beside the notch corner,
+while VSS reads 2.08%. The grid around that macro is not yet diagnosed. Closure
+will read the drop map, add M5 and M6 straps and vias around the macro and
+the notch corner, and repeat the run with the parent grid's via points as
+sources once the chip grid gives them. It stands in ``signoff/pending``.
+
+Record. The first whole run has no row in ``runs/signoff.csv``. The next
+whole run writes it with ``--record``. It stands in ``signoff/pending``.
+
+Router violations. Both layouts report 2,570 router violations (1,285
+shorts and 1,285 end-of-line spacing faults), one pair for each link pin on
+the notch's inner edges, between the pin and the routing blockage that
+keeps wires out of the notch. The blockage is no layout shape, and
+sign-off's routing, DRC and LVS checks pass, so these are the router's own
+reports. Closure will start the blockage one end-of-line spacing beyond
+the pins so that the router's report is clean too.
+
+4 Not checked in this pass
 ==========================
 
-The project's own checks of the final layout (scan shift, reset unknowns,
-hold-buffer area, SLVT share, clock tree per corner, start utilization,
-clock slew) were run on the placed netlist of the frozen RTL, not on this
-routed layout. Static IR drop, DRC and LVS by the kit's decks, gate-level
-simulation and the timing at extracted parasitics are sign-off's, and wait
-for the run above.
+The project's own checks were run on the placed netlist of the frozen RTL
+before this layout existed. The hold-cell share above is the flow's count
+after the tree, not the own check's on the final netlist.

@@ -8,5 +8,6 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-23,23:22,3efeb45,clean repeat,7_detail_place,64.2,0.0,,,,87459,16049.3,54.3,2026-12-23_first_placement.rst,same tree from a clean folder with the synthesis stages written; same figures; placed netlist proved equal to the synthesized one; equivalence with the RTL inconclusive after 30 min on the tracker's array of recently sent entry numbers
 2026-12-24,01:00,7903a04,clean repeat,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,S 264.60 um at 52.9%; global placement overflow 0.0990; placed netlist proved equal to the RTL in 45 s; floorplan check 8 passed
 2026-12-24,02:49,bf22a97,CI trial,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,fresh clone with the working tree on 4 cores; same figures as the row before; placed netlist equal to the RTL in 62 s; floorplan check 8 passed; 19.0 min for all CI steps
-2026-12-24,01:38,e8b4711,first full pass,10_final,28.2,0.0,6.5,0,2570,102854,17296.1,56.8,2026-12-24_first_full_pass.rst,RTL of the working tree at 23:17 (before the credit and walk-staleness fixes) on the outline of S 259.20 um; the layout's own timing at SS (setup) and FF (hold); 1285 shorts and 1285 end-of-line spacing faults where notch pins meet the notch's routing blockage; clk_core insertion 261.8 ps and skew 29.3 ps at SS; hold cells 4.42% of cell area after the tree; SLVT 3.7%
+2026-12-24,01:38,e8b4711,development pass,10_final,28.2,0.0,6.5,0,2570,102854,17296.1,56.8,2026-12-24_first_full_pass.rst,RTL of the working tree at 23:17 (before the credit and walk-staleness fixes) on the outline of S 259.20 um; the layout's own timing at SS (setup) and FF (hold); 1285 shorts and 1285 end-of-line spacing faults where notch pins meet the notch's routing blockage; clk_core insertion 261.8 ps and skew 29.3 ps at SS; hold cells 4.42% of cell area after the tree; SLVT 3.7%
 2026-12-24,03:31,8817f22,CI on a clean clone,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,all committed files only; 5 steps passed in 784 s (place 142 s, equivalence 59 s, early sign-off 574 s, floorplan 7 s; bench, coverage and mutants beside them)
+2026-12-24,04:41,e8b4711,make signoff,signoff (FAIL),40.0,0.0,5.6,,0,105717,18367.5,56.5,2026-12-24_first_full_pass.rst,frozen RTL (7903a04) rebuilt from synthesis at 01:44-01:48 by the working tree's flow whose later edits went into e8b4711; S 264.60 um; whole sign-off 02:17-04:41: 25 passed, 6 nothing to judge, structure failed (3 unread inputs, since listed), ir failed (VDD 4.22%), record error (no row); DRC and LVS pass; 2570 router reports against the notch blockage; power 72.9 mW

@@ -55,6 +55,19 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
 # ==========================================================================
+# Netlist structure
+# ==========================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wlast"]
+reason = "the slave counts the beats of each burst from AWLEN, so WLAST carries nothing that it needs"
+
+[[allow]]
+what   = "unread_input"
+names  = ["h2d_req_opcode"]
+reason = "every snoop opcode is answered as an invalidating snoop (interface specification, section 2.5)"
+
+# ==========================================================================
 # Clock crossings
 # ==========================================================================
 [[crossing]]
