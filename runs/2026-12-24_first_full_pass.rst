@@ -91,9 +91,26 @@ sign-off's routing, DRC and LVS checks pass, so these are the router's own
 reports. Closure will start the blockage one end-of-line spacing beyond
 the pins so that the router's report is clean too.
 
-4 Not checked in this pass
-==========================
+4 Own checks on the final layout
+================================
 
-The project's own checks were run on the placed netlist of the frozen RTL
-before this layout existed. The hold-cell share above is the flow's count
-after the tree, not the own check's on the final netlist.
+``make own-checks`` ran on the final netlist and layout of the sign-off run
+after it ended, and all seven passed or did not apply. The figures are
+below.
+
+.. table:: Own checks on the final layout
+
+   ==============================  ========================================  ==============
+   Check                           Figure                                    Verdict
+   ==============================  ========================================  ==============
+   scan shift                      20 chains of 152 to 1,640 flops, 4,921    pass
+                                   cycles, 0 wrong bits
+   control outputs after reset     0 unknown of 14, RTL and netlist          pass
+   hold cells                      814.1 of 18,367.5 um2 (4.43%)             pass
+   SLVT share                      3,645 of 105,717 cells (3.45%)            pass
+   clk_core insertion, skew        310.3 / 30.0 ps SS, 199.4 / 18.2 ps FF    pass
+   clk_fab insertion, skew         315.1 / 19.2 ps SS, 194.9 / 10.5 ps FF    pass
+   clk_fab against clk_core        15.9 ps at SS, 1.5 ps at FF               pass
+   utilization at placement start  52.93% of the L                           pass
+   clock-path slew                 no limit is set in the constraints        does not apply
+   ==============================  ========================================  ==============

@@ -11,3 +11,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-24,01:38,e8b4711,development pass,10_final,28.2,0.0,6.5,0,2570,102854,17296.1,56.8,2026-12-24_first_full_pass.rst,RTL of the working tree at 23:17 (before the credit and walk-staleness fixes) on the outline of S 259.20 um; the layout's own timing at SS (setup) and FF (hold); 1285 shorts and 1285 end-of-line spacing faults where notch pins meet the notch's routing blockage; clk_core insertion 261.8 ps and skew 29.3 ps at SS; hold cells 4.42% of cell area after the tree; SLVT 3.7%
 2026-12-24,03:31,8817f22,CI on a clean clone,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,all committed files only; 5 steps passed in 784 s (place 142 s, equivalence 59 s, early sign-off 574 s, floorplan 7 s; bench, coverage and mutants beside them)
 2026-12-24,04:41,e8b4711,make signoff,signoff (FAIL),40.0,0.0,5.6,,0,105717,18367.5,56.5,2026-12-24_first_full_pass.rst,frozen RTL (7903a04) rebuilt from synthesis at 01:44-01:48 by the working tree's flow whose later edits went into e8b4711; S 264.60 um; whole sign-off 02:17-04:41: 25 passed, 6 nothing to judge, structure failed (3 unread inputs, since listed), ir failed (VDD 4.22%), record error (no row); DRC and LVS pass; 2570 router reports against the notch blockage; power 72.9 mW
+2026-12-24,04:51,7e01df4,own checks,final layout,,,,,,105717,18367.5,,2026-12-24_first_full_pass.rst,make own-checks on the final netlist and layout of the sign-off run: 7 passed or not applicable (scan shift 0 wrong bits; hold cells 4.43%; SLVT 3.45%; clk_core 310.3/30.0 ps and clk_fab 315.1/19.2 ps at SS; crossing offset 15.9 ps SS; start utilization 52.93%; no clock-path slew limit)
