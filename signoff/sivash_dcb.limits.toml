@@ -119,3 +119,10 @@ max    = 6
 [[goal]]
 figure = "bench_max_snoop_response_cycles"
 max    = 5
+
+# The outline is fixed at RTL freeze by the 53% starting utilization: a
+# square of side 264.60 um with its northeast quarter cut away. The figure
+# is the bounding square, 264.60 x 264.60 = 70,013.2 um2.
+[[goal]]
+figure = "die_area_um2"
+max    = 70014
