@@ -6,7 +6,7 @@ Sivash-DCB is the CXL.cache DMA and bias-flip bridge of a Type 2
 accelerator. It turns the accelerator's AXI4 DMA into host-coherent
 CXL.cache traffic on one x8 port, and moves 4 KB pages to device bias on
 request. The die holds two bridges, one for each port, so the block is
-hardened once as a flat ASAP7 layout of about 79,000 standard cells and nine
+hardened once as a flat ASAP7 layout of 83,783 standard cells and nine
 SRAM macros, and is handed to chip integration as an L-shaped abstract.
 
 Everything seen at the ports and registers is given in the Sivash-DCB
@@ -163,48 +163,53 @@ read-slot tables.
 The units are listed below in build order. The tracker and CAM came first,
 once the protocol models of section 13.3 had run. The planned cell counts
 are the estimates of the Sivash-DCB architecture plan (section 3) at 72
-tracker entries, and the synthesized counts are those of the first
-synthesis of the full RTL, at the same depth.
+tracker entries. The synthesized counts are those of the frozen RTL
+(section 4.1). Synthesis is flat and names only registers, clock gates and
+macros, so each other gate is counted with the unit of the first named cell
+that its output reaches. ``make cell-breakdown`` makes the table from the
+synthesized netlist.
 
 .. table:: Units
 
    ===============  =========  ==============================================================  =======  ===========
    Unit             Clock      Function                                                        Planned  Synthesized
    ===============  =========  ==============================================================  =======  ===========
-   ``tracker``      core       ``TRACKER_DEPTH`` entries, address CAM (``cam``) in flops with  24,700   38,000
+   ``tracker``      core       ``TRACKER_DEPTH`` entries, address CAM (``cam``) in flops with  24,700   40,492
                                a request and a snoop search port, same-line ordering,
                                blocked-read queue, payload in the 64x28 SRAM, issue arbiter,
                                GO and pull matching, retire
-   ``snoop_resp``   core       snoop decode, CAM and page match, response                      1,500    2,250
-   ``bias_walker``  core       RdOwnNoData for each line of a page, at most 8 outstanding,     800      1,450
+   ``snoop_resp``   core       snoop decode, CAM and page match, response                      1,500    1,587
+   ``bias_walker``  core       RdOwnNoData for each line of a page, at most 8 outstanding,     800      1,470
                                owned bits, done
-   ``wr_buf``       core       256 lines in four 256x128 macros, slot allocation, write port   5,000    not counted
-                               from AXI, read port for the write pull, D2H data sender                  alone
-   ``rd_buf``       core       256 lines in four 256x128 macros, a slot for each read line,    7,000    20,900
+   ``wr_buf``       core       256 lines in four 256x128 macros, slot allocation, write port   5,000    3,521
+                               from AXI, read port for the write pull, D2H data sender
+   ``rd_buf``       core       256 lines in four 256x128 macros, a slot for each read line,    7,000    18,371
                                four-line H2D data landing buffer, release in AXI order for
                                each ID
-   ``link_if``      core       six credit-based channels, credit counters and credit return,   3,000    3,400
+   ``link_if``      core       six credit-based channels, credit counters and credit return,   3,000    3,806
                                pin registers
-   ``axi_slave``    fab        AW, W and AR skid buffers, burst split into lines, B and R      6,000    9,200
+   ``axi_slave``    fab        AW, W and AR skid buffers, burst split into lines, B and R      6,000    8,514
                                order, full or partial line decode
-   ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500    not counted
-                                                                                                        alone
-   ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200    290
-   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500      550
+   ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500    3,967
+   ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200    271
+   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500      516
                     core
-   wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer           500      not counted
-                                                                                                        alone
-   total                                                                                       53,700   84,586
+   wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer, of       500      15
+                               which only the three reset synchronizers are counted alone
+   top level        any        gates whose outputs reach only output ports                     none     1,262
+   total                       standard cells and the nine macros                              53,700   83,792
    ===============  =========  ==============================================================  =======  ===========
 
-The first synthesis counted 84,586 cells, 27,364 of them registers, and the
-frozen RTL synthesizes to 83,783. Of the tracker's count, the two CAM
-search ports take about 6,200 cells each. Every register is mapped to a
-``DFFHQNx*`` flop, which has a scan twin (``SDFHx*``) and only an inverted
-output (QN). An inverter is therefore added beside a register wherever the
-true output is used, and the counts include these inverters, 13,325 in the
-first synthesis. The block is thus well above the planned 50,000 cells
-at any tracker depth, and section 6.1 gives the depth that was kept.
+The frozen RTL synthesizes to 83,783 standard cells and nine macros, and
+this is the block's planned size from the freeze on. The tracker takes
+almost half, and its two CAM search ports about 6,200 cells each. Every
+register is mapped to a ``DFFHQNx*`` flop, which has a scan twin
+(``SDFHx*``) and only an inverted output (QN). An inverter is therefore
+added wherever the true output is used, and 10,950 of the 14,641 inverters
+of the netlist take a flop's QN output. The first estimate of about 50,000
+cells left out these inverters and the cost of a tracker entry in flops
+(about 400 cells), so the block is well above it at any tracker depth.
+Section 6.1 gives the depth that was kept.
 
 Reads hold no tracker entry. A RdCurr leaves no coherence state at the
 device, so the only state of a read is its slot in the read buffer, which
@@ -341,8 +346,8 @@ planned 50,000, and the depth is set by throughput instead. At 68 entries
 the DMA writes keep 60 entries during a page flip (section 6.5) and carry
 863 lines per 1000 fabric cycles, under the 900 that the interface
 specification, section 5, requires. ``TRACKER_DEPTH`` therefore stays at 72,
-the smallest depth that meets the specification. The current netlist has
-about 79,000 cells at this depth.
+the smallest depth that meets the specification. The frozen netlist has
+83,783 standard cells at this depth (section 4).
 
 The payload SRAM serves entries 0 to 63, and entries above 63 hold the same
 fields in flops. A partial line also holds one of the 64 byte-enable rows,

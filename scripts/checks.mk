@@ -147,3 +147,25 @@ own-checks-cases:
 	done
 	$(call expect_failure,clock-tree,own_clock_tree_placed,insertion,FINAL_DEF=$(PLACED_DEF))
 	$(call expect_failure,start-utilization,own_start_before_swap,outside 53%,START_DB=$(FLOW_BUILD)/2_floorplan.odb)
+
+# ============================================================================
+# Analysis
+# ============================================================================
+# Drop maps of the rails from a whole sign-off run, and the synthesized cells
+# by unit. Neither judges anything: they feed the run records.
+ANALYSIS_DIR ?= $(BUILD)/analysis
+IR_RUN       ?= $(SIGNOFF_OUT)
+IR_LABEL     ?= final layout
+IR_SCALE_MV  ?= 27
+
+.PHONY: drop-map cell-breakdown
+
+drop-map:
+	python3 -B scripts/drop_map.py $(IR_RUN)/ir --out $(ANALYSIS_DIR)/drop_map \
+	  --def $(IR_RUN)/layout/final.def --lef $(MACRO_LEFS) \
+	  --label "$(IR_LABEL)" --scale-mv $(IR_SCALE_MV)
+
+cell-breakdown:
+	mkdir -p $(ANALYSIS_DIR)
+	python3 -B scripts/cell_breakdown.py --netlist $(FLOW_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
+	  --report $(FLOW_BUILD)/reports/synth_cells.txt --out $(ANALYSIS_DIR)/cell_breakdown.rst
