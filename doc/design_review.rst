@@ -7,7 +7,7 @@ requirements alone, by reviewers who had no part in it. Each finding was
 shown with a worked case and the plan was changed as listed. Rows 1 to 11
 are the findings of the Design review of the architecture plan, named by
 their titles, and row 12 is the point that it considered and left
-unchanged. Rows 13 to 15 were found later, when the plan was read again case
+unchanged. Rows 13 to 16 were found later, when the plan was read again case
 by case against the interface specification. Each fix is part of the
 Sivash-DCB specification or of the Sivash-DCB interface specification.
 
@@ -79,4 +79,11 @@ below.
         core reset's release      ``rst_core_n`` in different cycles,               core cycles, a hold-off of eight on
                                   and credits from the first reach one              both sides, and credits accepted from
                                   still in reset.                                   the first cycle out of reset.
+   16   Walker starved of         With writes always waiting and a host   high      No entry is given to a DMA write while  ``+test=long_round_trip``
+        entries at a long round   round trip of 100 fabric cycles, a                DMA writes hold ``TRACKER_DEPTH`` - 8
+        trip                      walk started mid-stream could find                or more. The directed flip at R = 100
+                                  every entry held by DMA writes.                   took 843 fabric cycles (derived 856),
+                                                                                    with DMA writes at 613 lines per 1000
+                                                                                    fabric cycles and at most 64 entries
+                                                                                    from 14 core cycles into the walk.
    ===  ========================  ======================================  ========  ======================================  ============================

@@ -354,9 +354,10 @@ are set, and BUSY falls and DONE rises in the same cycle. DONE therefore
 means that the host held none of the 64 lines at that cycle.
 
 The walker is given at least one D2H request slot in every eight core
-cycles. During a walk it holds at most 8 tracker entries, and DMA writes
-are held to at most TRACKER_DEPTH - 8 entries, so the walker always finds
-an entry. Without a walk, DMA writes can use every entry.
+cycles. During a walk it holds at most 8 tracker entries, and no DMA write
+is given an entry while DMA writes hold TRACKER_DEPTH - 8 or more, so the
+walker finds its entries as the writes retire. Without a walk, DMA writes
+can use every entry.
 
 With the host answering every request 64 fabric cycles after it leaves the
 pins, and no snoop or DMA write to the page, a walk takes eight round trips.

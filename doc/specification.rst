@@ -428,7 +428,20 @@ to DMA. That is about 940 reads and 940 writes per 1000 fabric cycles when
 the arbiter shares the slots evenly. The DMA write rate during a walk is
 therefore about 940 lines per 1000 fabric cycles, against the stated bound
 of 900. These walk figures are derived, and the ``page_walk`` run of the
-testbench measures them (section 13.2).
+testbench measures them (section 13.2). It measured 561 fabric cycles and
+925 DMA write lines per 1000 fabric cycles for a flip under full DMA.
+
+No new entry is given to a DMA write while DMA writes hold 64 or more
+entries. Writes that hold more when a walk starts keep their entries until
+they retire, so the limit is reached within the walker's first round rather
+than at once. For a round trip R the flip under full DMA lasts about
+7 × (R + 4) + 28 + R fabric cycles, and the DMA writes carry about 8/9 of
+their rate without a walk. At R = 100 fabric cycles, beyond what the tracker
+covers at the full rate, that is 856 fabric cycles. The ``long_round_trip``
+run flips a page at that round trip with AXI writes always waiting. The flip
+took 843 fabric cycles, and the DMA writes carried 613 lines per 1000 fabric
+cycles against 684 without a walk. They held 71 entries as the walk started
+and at most 64 from 14 core cycles later, and the walker reached its 8.
 
 7 Resets
 ========
@@ -811,14 +824,20 @@ twelve runs, which must finish within 40 seconds together.
                               beside the pull, and snoops against each entry state. Prints
                               the pull figure.
    ``+test=long_round_trip``  Full traffic at a round trip too long for the tracker depth,
-                              which must fall short of the full rate.
+                              which must fall short of the full rate, and a page flip at that
+                              round trip with writes always waiting, held to
+                              7 × (R + 4) + 28 + R = 856 fabric cycles plus 32 and to 97% of
+                              8/9 of the write rate without a walk.
    ``+test=landing_buffer``   Full traffic at an H2D data credit loop of 10 core cycles, six
                               H2D data lines on consecutive core cycles, and D2H credits
                               held back.
    ``+test=same_line``        The ordering rules on one line, the blocked-read queue, and
                               pulls on consecutive cycles with a full tracker.
    ``+test=page_walk``        Walks on an idle bridge and under full DMA, with snoops and
-                              DMA writes to lines that the walker has passed.
+                              DMA writes to lines that the walker has passed. A walk under
+                              reads and writes at a round trip of 10 fabric cycles keeps the
+                              write rate, and walk requests waiting beside reads and writes
+                              take request credits given once every eight core cycles.
    ``+test=errors``           Responses and data that are dropped and counted, unsupported
                               bursts, partial lines and the register decode.
    ``+test=reset_alone``      Each reset alone in mid-traffic and after control writes of
@@ -826,7 +845,9 @@ twelve runs, which must finish within 40 seconds together.
                               cycles before or after the bridge.
    ``+test=reset_minimum``    All resets together at their minimum lengths from a random
                               start, with accesses waiting from the first cycle.
-   ``+test=reset_sweep``      Each reset placed in each cycle of a transfer between clocks.
+   ``+test=reset_sweep``      Each reset placed in each cycle of a transfer between clocks,
+                              and a second core reset of minimum length while the pclk side
+                              still answers the first.
    ``+test=random``           Random reads, writes, snoops and walks on a few lines.
    =========================  ===============================================================
 
@@ -991,14 +1012,20 @@ reasoning, and are kept as they are.
                                                so a host that holds one GO back (behind its own snoop, say)
                                                loses a line of the write rate in the measuring window
                                                (999.8). The bench's host delays such a snoop instead.
-   five surviving mutants                      ``wr_buf`` free bit of slot 211 stuck at 1, ``tracker``
-                                               ``head_walk`` stuck at 0, a bit of ``fab_xing``'s write
-                                               occupancy, ``apb_xing``'s ``answer_synced`` in the restart,
-                                               and ``rd_buf``'s ``tail_known`` stuck at 1. No stimulus of the
-                                               bench reaches them; the bars are met without them.
+   three unreachable mutants                   ``wr_buf`` free bit of slot 211 stuck at 1, a bit of
+                                               ``fab_xing``'s write occupancy, and ``rd_buf``'s
+                                               ``tail_known`` stuck at 1 survive and cannot be reached. A
+                                               write line holds a slot only while its entry or its pull is
+                                               outstanding and slots are taken lowest first, so slots above
+                                               79 are never taken. The occupancy never reaches 2 while a line
+                                               is accepted. The read class tail is read one core cycle
+                                               before its line is offered.
    three-entry snoop hold queue                ``snoop_resp`` reads its three-entry queue with a two-bit
                                                pointer that never reaches 3. Synthesis warns, and the
                                                equivalence job takes an unknown of the RTL as any value.
+                                               The assertion ``hold_head_in_range`` of the testbench's
+                                               probes holds the pointer below 3 in every run of ``make
+                                               sim``. Sign-off's bench leaves the probes out.
    ==========================================  ============================================================
 
 14 Decisions

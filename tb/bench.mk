@@ -11,7 +11,10 @@ BENCH_JOBS    ?= 4
 # runs here are the runs of sign-off.
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_SOURCES := $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) tb/sivash_dcb_tests.svh
+# The probes reach inside the units, so sign-off's bench, which must not,
+# leaves them out. Every run here binds them in.
+PROBE_FILES   := tb/dcb_rtl_probes.sv
+BENCH_SOURCES := $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) tb/sivash_dcb_tests.svh
 
 .PHONY: sim sim-build sim-four-state trace-check
 
@@ -20,7 +23,7 @@ BENCH_SOURCES := $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) tb/sivash_
 # ============================================================================
 $(SIM_DIR)/files.f: design.json tb/bench.mk
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) > $@
+	printf '%s\n' $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) > $@
 
 $(SIM_DIR)/runs.txt: design.json
 	mkdir -p $(SIM_DIR)

@@ -365,6 +365,16 @@ module dcb_scoreboard
     return count;
   endfunction
 
+  // Entries of DMA writes, from the request at the pins to the last answer
+  function automatic int write_entries();
+    int count;
+    count = 0;
+    for (int entry = 0; entry < TRACKER_DEPTH; entry++) begin
+      count += int'(entries[entry].busy && !entries[entry].walk);
+    end
+    return count;
+  endfunction
+
   function automatic int write_buffer_lines();
     return int'(w_lines - d2h_data_lines);
   endfunction

@@ -169,8 +169,155 @@
       bench_fail($sformatf("finding 9: %0.1f write lines per 1000 fabric cycles at a round trip of 100, which %0d entries cannot carry",
                            write_rate, TRACKER_DEPTH));
     end
+    case_flip_long_round_trip(write_rate);
     stop_traffic();
     settle("long round trip");
+  endtask
+
+  // ==========================================================================
+  // Finding 6 at a round trip of 100 fabric cycles
+  // ==========================================================================
+  // Pin view of a walk, sampled in every core cycle while flip_watch is set.
+  // A DMA write counts from its request at the pins to its last answer, which
+  // is never more than the entries that the tracker holds for it.
+  bit     flip_watch = 1'b0;
+  longint flip_cycle[$];
+  int     flip_writes[$];
+  int     flip_walks[$];
+  bit     flip_w_waiting[$];
+  longint flip_rdcurr[$];
+  longint flip_other[$];
+
+  always @(posedge clk_core) begin
+    if (flip_watch) begin
+      flip_cycle.push_back(now_cycle);
+      flip_writes.push_back(u_board.write_entries());
+      flip_walks.push_back(u_board.walk_outstanding);
+      flip_w_waiting.push_back(axi_wvalid);
+      flip_rdcurr.push_back(u_board.rdcurr_lines);
+      flip_other.push_back(u_board.d2h_req_lines - u_board.rdcurr_lines - u_board.walk_requests_total);
+    end
+  end
+
+  task automatic flip_samples_clear();
+    flip_cycle.delete();
+    flip_writes.delete();
+    flip_walks.delete();
+    flip_w_waiting.delete();
+    flip_rdcurr.delete();
+    flip_other.delete();
+  endtask
+
+  // Index of the first sample at or after a cycle
+  function automatic int flip_sample_at(longint cycle);
+    foreach (flip_cycle[index]) begin
+      if (flip_cycle[index] >= cycle) begin
+        return index;
+      end
+    end
+    return flip_cycle.size() - 1;
+  endfunction
+
+  task automatic case_flip_long_round_trip(real rate_before);
+    logic [PAGE_ADDR_W-1:0] page;
+    longint first;
+    longint last_go;
+    longint capped;
+    longint seen;
+    int     round_trip;
+    int     derived;
+    int     bound;
+    int     flip_fab;
+    int     ramp_fab;
+    int     writes_most;
+    int     writes_capped;
+    int     walks_most;
+    int     w_idle;
+    real    dma_rate;
+    real    share_rate;
+    real    nominal_rate;
+    begin_case("finding 6 at a round trip of 100 fabric cycles: page flip with AXI writes always waiting");
+    round_trip = u_host.go_delay / 2;
+    flip_samples_clear();
+    page = 40'h12_3456_78A0;
+    flip_watch = 1'b1;
+    start_walk(page);
+    wait_walk_done(8000, "flip at a long round trip", seen);
+    flip_watch = 1'b0;
+    clear_done();
+
+    first    = u_board.walk_first_request;
+    last_go  = u_board.walk_maybe_done;
+    flip_fab = int'((last_go - first) / 2);
+    dma_rate = real'(u_board.walk_done_data - u_board.walk_first_data) * 1000.0 / real'(flip_fab);
+
+    // Entries and the W channel between the first RdOwnNoData and the last GO
+    writes_most   = 0;
+    writes_capped = 0;
+    walks_most    = 0;
+    w_idle        = 0;
+    capped        = -1;
+    foreach (flip_cycle[index]) begin
+      if (flip_cycle[index] >= first && flip_cycle[index] <= last_go) begin
+        if (flip_writes[index] > writes_most) begin
+          writes_most = flip_writes[index];
+        end
+        if (capped < 0 && flip_writes[index] <= TRACKER_DEPTH - WALK_OUTSTANDING) begin
+          capped = flip_cycle[index];
+        end
+        if (capped >= 0 && flip_writes[index] > writes_capped) begin
+          writes_capped = flip_writes[index];
+        end
+        if (flip_walks[index] > walks_most) begin
+          walks_most = flip_walks[index];
+        end
+        w_idle += int'(!flip_w_waiting[index]);
+      end
+    end
+    ramp_fab = (capped < 0) ? flip_fab : int'((capped - first) / 2);
+
+    // Under full DMA the walker issues in its reserved slot, once in 4 fabric
+    // cycles, so an entry turns round in R + 4 and the first round is spread
+    // over 28. The 32 cycles on top are the allowance that the 600-cycle
+    // bound leaves at a round trip of 64.
+    derived = 7 * (round_trip + 4) + 28 + round_trip;
+    bound   = derived + 32;
+    note($sformatf("flip at R = %0d: %0d fabric cycles from the first RdOwnNoData to the last GO, derived %0d, bound %0d",
+                   round_trip, flip_fab, derived, bound));
+    if (flip_fab > bound) begin
+      bench_fail($sformatf("finding 6: the flip at a round trip of %0d took %0d fabric cycles, the bound is %0d",
+                           round_trip, flip_fab, bound));
+    end
+
+    // DMA writes keep 64 of the 72 entries, so they keep 8/9 of their rate.
+    share_rate   = rate_before * real'(TRACKER_DEPTH - WALK_OUTSTANDING) / real'(TRACKER_DEPTH);
+    nominal_rate = real'(TRACKER_DEPTH - WALK_OUTSTANDING) * 1000.0 / real'(round_trip + 2);
+    note($sformatf("flip at R = %0d: %0.1f DMA write lines per 1000 fabric cycles, %0.1f before the walk, 8/9 of it %0.1f, 64/(R + 2) gives %0.1f",
+                   round_trip, dma_rate, rate_before, share_rate, nominal_rate));
+    if (dma_rate < 0.97 * share_rate) begin
+      bench_fail($sformatf("finding 6: %0.1f DMA write lines per 1000 fabric cycles during the flip, below 97%% of %0.1f",
+                           dma_rate, share_rate));
+    end
+
+    note($sformatf("flip at R = %0d: DMA writes held up to %0d entries, %0d once they first fell to %0d after %0d fabric cycles, walker up to %0d, W idle in %0d core cycles",
+                   round_trip, writes_most, writes_capped, TRACKER_DEPTH - WALK_OUTSTANDING, ramp_fab, walks_most,
+                   w_idle));
+    if (writes_capped > TRACKER_DEPTH - WALK_OUTSTANDING) begin
+      bench_fail($sformatf("finding 6: DMA writes held %0d entries during the flip, the limit is %0d", writes_capped,
+                           TRACKER_DEPTH - WALK_OUTSTANDING));
+    end
+    // The first round is spread over 28 fabric cycles, so the writes must
+    // have given back their extra entries by then.
+    if (ramp_fab > 28) begin
+      bench_fail($sformatf("finding 6: DMA writes kept more than %0d entries for %0d fabric cycles of the flip",
+                           TRACKER_DEPTH - WALK_OUTSTANDING, ramp_fab));
+    end
+    if (walks_most < WALK_OUTSTANDING) begin
+      bench_fail($sformatf("finding 6: the walker held at most %0d requests during the flip", walks_most));
+    end
+    if (w_idle > 0) begin
+      bench_fail($sformatf("finding 6: AXI W was idle in %0d core cycles of the flip", w_idle));
+    end
   endtask
 
   // ==========================================================================
@@ -1053,6 +1200,8 @@
     case_walk_behind_credits();
     case_walk_snoop_held();
     case_walk_write_sweep();
+    case_walk_shares_slots();
+    case_walk_scarce_credits();
   endtask
 
   // ==========================================================================
@@ -1225,6 +1374,103 @@
       bench_fail($sformatf("(7) the sweep left the write to line 8 %s the walker's request in every step",
                            orders_seen[1] ? "ahead of" : "behind"));
     end
+    set_round_trip(128);
+  endtask
+
+  // ==========================================================================
+  // Request slots of a walk under reads and writes
+  // ==========================================================================
+  // At a round trip of 10 fabric cycles neither reads nor writes run out of
+  // entries or slots, so both wait for the D2H request channel all through
+  // the walk, and the channel alone sets the write rate. The writes keep 900
+  // lines per 1000 fabric cycles only if the walker's slots come out of the
+  // reads.
+  task automatic case_walk_shares_slots();
+    logic [PAGE_ADDR_W-1:0] page;
+    longint seen;
+    int     start;
+    int     stop;
+    longint reads;
+    longint writes;
+    int     cycles;
+    real    write_share;
+    page = 40'h12_3456_780A;
+    begin_case("walk under reads and writes at a round trip of 10 fabric cycles, writes keep their request slots");
+    set_round_trip(20);
+    full_traffic();
+    wait_fab(400);
+    flip_samples_clear();
+    flip_watch = 1'b1;
+    start_walk(page);
+    wait_walk_done(4000, "request slots", seen);
+    flip_watch = 1'b0;
+    clear_done();
+    start  = flip_sample_at(u_board.walk_first_request);
+    stop   = flip_sample_at(u_board.walk_maybe_done);
+    reads  = flip_rdcurr[stop] - flip_rdcurr[start];
+    writes = flip_other[stop] - flip_other[start];
+    cycles = int'(flip_cycle[stop] - flip_cycle[start]);
+    write_share = real'(writes) * 2000.0 / real'(cycles);
+    note($sformatf("request slots: %0d RdCurr and %0d write requests in the %0d core cycles of the walk, %0.1f writes per 1000 fabric cycles",
+                   reads, writes, cycles, write_share));
+    if (write_share < 900.0) begin
+      bench_fail($sformatf("request slots: %0.1f write requests per 1000 fabric cycles during the walk, the bound is 900",
+                           write_share));
+    end
+    stop_traffic();
+    settle("request slots");
+    set_round_trip(128);
+  endtask
+
+  // The walker is given at least one request slot in every eight core
+  // cycles. With one request credit every eight core cycles there is just one
+  // slot in each, so the walker's waiting requests must take all of them,
+  // ahead of the reads and writes that wait beside them.
+  task automatic case_walk_scarce_credits();
+    logic [PAGE_ADDR_W-1:0] page;
+    longint seen;
+    int     first;
+    int     walks_first;
+    page = 40'h12_3456_780B;
+    begin_case("walk requests, reads and writes waiting for request credits given one every eight core cycles");
+    set_round_trip(20);
+    drain_credits(0, "scarce credits");
+    first = u_host.requests_seen;
+    start_walk(page);
+    wait_pclk(30);
+    for (int line = 0; line < 8; line++) begin
+      u_axi.queue_read(8'(48 + line), byte_addr(17, line), 1);
+      u_axi.queue_write(8'(56 + line), byte_addr(18, line), 1, 1'b0, 0);
+    end
+    wait_core(200);
+    for (int credit = 0; credit < 2 * WALK_OUTSTANDING; credit++) begin
+      @(posedge clk_core);
+      after_edge();
+      u_host.hold_credit[0] = 1'b0;
+      @(posedge clk_core);
+      after_edge();
+      u_host.hold_credit[0] = 1'b1;
+      wait_core(6);
+    end
+    wait_core(20);
+    walks_first = 0;
+    for (int index = 0; index < u_host.requests.size(); index++) begin
+      if (longint'(u_host.requests_seen) - longint'(u_host.requests.size()) + longint'(index) >= longint'(first)) begin
+        if (u_host.requests[index].opcode != D2H_RDOWNNODATA) begin
+          break;
+        end
+        walks_first++;
+      end
+    end
+    note($sformatf("scarce credits: the first %0d requests on the returned credits were RdOwnNoData", walks_first));
+    if (walks_first < WALK_OUTSTANDING) begin
+      bench_fail($sformatf("scarce credits: only the first %0d of the walker's %0d waiting requests took the first credits",
+                           walks_first, WALK_OUTSTANDING));
+    end
+    u_host.hold_credit[0] = 1'b0;
+    wait_walk_done(4000, "scarce credits", seen);
+    clear_done();
+    settle("scarce credits");
     set_round_trip(128);
   endtask
 
@@ -1665,6 +1911,25 @@
       wait_walk_done(4000, $sformatf("handshake sweep, pclk offset %0d, parity %0d", offset, step / 8), seen);
       clear_done();
     end
+
+    // The pclk side answers the restart of a long core reset while that reset
+    // still holds, and keeps its answer up for a few pclk cycles after the
+    // release. A second reset that starts and ends in that time must still
+    // bring the handshake back.
+    begin_case("finding 5: a second rst_core_n of minimum length while the pclk side still answers the first");
+    for (int gap = 0; gap < 24; gap += 2) begin
+      string what;
+      what = $sformatf("second core reset %0d core cycles after the first", gap);
+      reset_core(60);
+      wait_core(gap);
+      reset_core(16);
+      wait_pclk(16);
+      u_host.inject_response(H2D_GO, 12'h006, '0);
+      check_error_count(what);
+    end
+    reg_write(REG_WALK_CMD, 32'h1);
+    wait_walk_done(4000, "after back-to-back core resets", seen);
+    clear_done();
     settle("reset sweep");
   endtask
 
