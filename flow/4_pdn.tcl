@@ -39,7 +39,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Macro grids
 # ============================================================================
 # Supply pins of both macros are M4 rows across their width, joined by M5
-# straps over each macro and M6 above them.
+# straps over each macro and M6 above them. M6 runs at half the core pitch,
+# since the payload SRAM is only 6 um tall and a single strap pair with one
+# via to M7 left it 4% below the supply.
 set macro_masters {}
 foreach inst [[block] getInsts] {
   if {[is_macro $inst]} {
@@ -50,7 +52,7 @@ define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] \
   -halo $macro_grid_halo -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch \
   -offset $macro_m5_offset
-add_pdn_stripe -grid macros -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+add_pdn_stripe -grid macros -layer M6 -width $m6_width -spacing $m6_spacing -pitch $macro_m6_pitch \
   -offset $m6_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -92,6 +92,7 @@ set m7_offset         2.0
 set m6_m7_cut_pitch   {0.34 0.08}
 set macro_m5_pitch    2.7
 set macro_m5_offset   1.0
+set macro_m6_pitch    2.7
 set macro_grid_halo   {2.0 2.0 2.0 2.0}
 
 # ============================================================================
