@@ -42,9 +42,12 @@ set half [expr {$side / 2.0}]
 set m    $core_margin
 puts [format "Outline: cells %.1f um2, macros %.1f um2, S %.2f um" $cell_area $macro_area $side]
 
-# The northeast quarter is the link layer's notch, cut out of the die.
+# The die is the bounding square and the core is the L. The northeast
+# quarter is the link layer's notch, kept free by the routing blockages below
+# rather than cut out of the die, since the router takes a cut-out notch for
+# an obstruction that touches every link pin on its edges.
 initialize_floorplan -site $site_name \
-  -die_area [list 0 0  $side 0  $side $half  $half $half  $half $side  0 $side] \
+  -die_area [list 0 0  $side 0  $side $side  0 $side] \
   -core_area [list $m $m  [expr {$side - $m}] $m  [expr {$side - $m}] [expr {$half - $m}] \
                 [expr {$half - $m}] [expr {$half - $m}]  [expr {$half - $m}] [expr {$side - $m}] \
                 $m [expr {$side - $m}]]
@@ -247,6 +250,60 @@ set edge  [expr {$side - $half - 2 * $notch_pin_margin}]
 set start [expr {$half + $notch_pin_margin}]
 place_on_notch_edge $d2h $notch_south south $start [expr {$edge / [llength $d2h]}]
 place_on_notch_edge $h2d $notch_west west $start [expr {$edge / [llength $h2d]}]
+
+# Routing blockages over the notch. The router takes a blockage for wide
+# metal, so on a layer with link pins it leaves the wide-metal spacing open
+# beyond the pins' outer ends, over their span alone. Elsewhere it meets the
+# notch edge, where the supply straps that run toward the die edge stop.
+proc pin_span {layer_name edge} {
+  set low  {}
+  set high {}
+  foreach bterm [[block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {$edge eq "south" && [$box yMax] == [dbu $::half]} {
+          lappend low [$box xMin]
+          lappend high [$box xMax]
+        } elseif {$edge eq "west" && [$box xMax] == [dbu $::half]} {
+          lappend low [$box yMin]
+          lappend high [$box yMax]
+        }
+      }
+    }
+  }
+  if {[llength $low] == 0} {
+    error "no $edge notch pin on $layer_name"
+  }
+  return [list [microns [tcl::mathfunc::min {*}$low]] [microns [tcl::mathfunc::max {*}$high]]]
+}
+
+proc block_notch {layer x0 y0 x1 y1} {
+  odb::dbObstruction_create [block] $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+}
+
+set gap $notch_gap
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $notch_top_level} {
+    continue
+  }
+  set name [$layer getName]
+  if {$name in $notch_south} {
+    lassign [pin_span $name south] low high
+    block_notch $layer $half [expr {$half + $gap}] $side $side
+    block_notch $layer $half $half [expr {$low - $gap}] [expr {$half + $gap}]
+    block_notch $layer [expr {$high + $gap}] $half $side [expr {$half + $gap}]
+  } elseif {$name in $notch_west} {
+    lassign [pin_span $name west] low high
+    block_notch $layer [expr {$half + $gap}] $half $side $side
+    block_notch $layer $half $half [expr {$half + $gap}] [expr {$low - $gap}]
+    block_notch $layer $half [expr {$high + $gap}] [expr {$half + $gap}] $side
+  } else {
+    block_notch $layer $half $half $side $side
+  }
+}
 
 # Clocks side by side at the middle of the south edge
 place_pin -pin_name clk_core -layer [lindex $south_layers 0] \

@@ -71,29 +71,17 @@ check_placement -report_file_name $report_dir/9_route_fill.rpt
 # ============================================================================
 # Checks
 # ============================================================================
-# Router markers left at the end. The router takes the notch for an
-# obstruction, so every link pin that ends on its edge leaves markers of no
-# area there. Those are counted apart.
-set notch_high [microns [[[block] getDieArea] xMax]]
-set notch_low  [expr {$notch_high / 2.0}]
-set drc_count   0
-set edge_count  0
+# Router markers left at the end
+set drc_count 0
 if {[file exists $report_dir/9_route_drc.rpt]} {
   set file [open $report_dir/9_route_drc.rpt]
-  foreach line [split [read $file] \n] {
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      continue
-    }
-    set near 0.002
-    if {(abs($x0 - $notch_low) <= $near && abs($x1 - $notch_low) <= $near && $y0 >= $notch_low - $near) \
-        || (abs($y0 - $notch_low) <= $near && abs($y1 - $notch_low) <= $near && $x0 >= $notch_low - $near)} {
-      incr edge_count
-    } else {
-      incr drc_count
-    }
-  }
+  set drc_count [regexp -all -line {bbox = \(} [read $file]]
   close $file
 }
+
+# The notch is the die's northeast quarter
+set notch_high [microns [[[block] getDieArea] xMax]]
+set notch_low  [expr {$notch_high / 2.0}]
 
 # No wire, via or strap may enter the notch. A shape on its edge is allowed,
 # as the link pins end there.
@@ -134,7 +122,6 @@ set file [open $report_dir/9_route.txt a]
 foreach line [list \
     [format "%-30s %d" antenna_violations $antenna_count] \
     [format "%-30s %d" router_violations  $drc_count] \
-    [format "%-30s %d" notch_edge_markers $edge_count] \
     [format "%-30s %d" notch_intruders    [llength $intruders]]] {
   puts $line
   puts $file $line

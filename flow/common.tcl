@@ -89,20 +89,13 @@ proc is_physical_only {inst} {
                 || [string match ENDCAP* $type]}]
 }
 
-# Area of the die outline, which may be a polygon. The points come as
-# {x y} lists in database units.
+# Area of the outline: the L, which is the die's bounding square less its
+# northeast quarter, the notch
 proc outline_area {} {
-  set points [[[block] getDieAreaPolygon] getPoints]
-  set count [llength $points]
-  set twice 0.0
-  for {set i 0} {$i < $count} {incr i} {
-    set a [lindex $points $i]
-    set b [lindex $points [expr {($i + 1) % $count}]]
-    lassign $a ax ay
-    lassign $b bx by
-    set twice [expr {$twice + [microns $ax] * [microns $by] - [microns $bx] * [microns $ay]}]
-  }
-  return [expr {abs($twice) / 2.0}]
+  set die  [[block] getDieArea]
+  set side_x [microns [$die dx]]
+  set side_y [microns [$die dy]]
+  return [expr {0.75 * $side_x * $side_y}]
 }
 
 proc master_area {master} {

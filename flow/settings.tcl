@@ -62,6 +62,11 @@ set notch_south       {M5 M7}
 set notch_west        {M4 M6}
 set clock_pin_gap     1.0
 
+# Notch blockages from M1 up to M7. Wide metal needs 72 nm to a minimum
+# wire, rounded up here to two M4 tracks.
+set notch_top_level   7
+set notch_gap         0.096
+
 # Taps
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25

@@ -27,6 +27,8 @@ TOP_ROUTING_LAYER    = 7
 CHAINS_PER_CLOCK     = {"clk_core": 16, "clk_fab": 3, "pclk": 1}
 NOTCH_SOUTH_LAYERS   = {"M5", "M7"}
 NOTCH_WEST_LAYERS    = {"M4", "M6"}
+NOTCH_LAYERS         = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+NOTCH_BLOCKAGE_GAP_UM = 0.096
 CLOCK_PAIR_SPAN_UM   = 5.0
 CLOCK_MIDDLE_SHARE   = 0.05
 PIN_CHANNEL_UM       = 6.0
@@ -205,6 +207,7 @@ class Layout:
     def __init__(self):
         self.units = None
         self.die = []
+        self.blockages = []
         self.vias = {}
         self.components = {}
         self.pins = {}
@@ -243,12 +246,25 @@ def read_def(path, library):
         raise InputError(f"{path}: no DIEAREA line")
     layout.die = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(1))]
 
+    read_blockages(layout, text)
     read_vias(layout, text, path)
     read_components(layout, section(text, "COMPONENTS", path), library, path)
     read_pins(layout, section(text, "PINS", path), path)
     read_nets(layout, section(text, "SPECIALNETS", path), library, special=True)
     read_nets(layout, section(text, "NETS", path), library, special=False)
     return layout
+
+
+def read_blockages(layout, text):
+    match = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES\b", text, re.S | re.M)
+    if match is None:
+        return
+    for words in entries(match.group(1)):
+        joined = " ".join(words)
+        layer = re.match(r"LAYER\s+(\S+)", joined)
+        for rect in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", joined):
+            if layer is not None:
+                layout.blockages.append((layer.group(1), tuple(int(v) for v in rect)))
 
 
 def read_vias(layout, text, path):
@@ -441,7 +457,7 @@ class Report:
 
 
 class Outline:
-    """The L: a square of side S without its northeast quarter."""
+    """The L: a square die of side S whose northeast quarter is the notch."""
 
     def __init__(self, layout):
         xs = sorted({x for x, _ in layout.die})
@@ -449,9 +465,8 @@ class Outline:
         self.side = xs[-1] if xs else 0
         self.half = self.side / 2.0
         self.notch = (self.half, self.half, self.side, self.side)
-        corners = {(0, 0), (0, self.side), (self.half, self.side), (self.half, self.half),
-                   (self.side, self.half), (self.side, 0)}
-        self.valid = (len(layout.die) == 6 and set(layout.die) == corners
+        corners = {(0, 0), (self.side, 0), (self.side, self.side), (0, self.side)}
+        self.valid = (len(layout.die) in (2, 4) and set(layout.die) <= corners
                       and xs[0] == 0 and ys[0] == 0 and ys[-1] == self.side)
         self.area = 0.75 * self.side * self.side
 
@@ -463,8 +478,21 @@ class Outline:
 def check_outline(report, layout, outline):
     problems = []
     if not outline.valid:
-        problems.append(f"the die is not an L with its notch in the northeast quarter: {layout.die}")
-    report.result("outline", problems, f"L of side S = {outline.side / layout.units:.2f} um")
+        problems.append(f"the die is not the bounding square of the L: {layout.die}")
+
+    # The notch is kept free by routing blockages on every layer up to the
+    # top signal layer, pulled back from the link pins by at most one track.
+    gap = NOTCH_BLOCKAGE_GAP_UM * layout.units
+    inner = (outline.half + gap, outline.half + gap, outline.side, outline.side)
+    for layer in NOTCH_LAYERS:
+        covered = any(box[0] <= inner[0] and box[1] <= inner[1]
+                      and box[2] >= inner[2] and box[3] >= inner[3]
+                      for blocked, box in layout.blockages if blocked == layer)
+        if not covered:
+            problems.append(f"the notch is open on {layer}")
+    report.result("outline", problems,
+                  f"square die of side S = {outline.side / layout.units:.2f} um, "
+                  f"notch blocked on {len(NOTCH_LAYERS)} layers")
 
 
 def check_utilization(report, layout, outline, library, settings, cell_counts):
@@ -896,7 +924,7 @@ def main():
         outline = Outline(layout)
         check_outline(report, layout, outline)
         if not outline.valid:
-            print("floorplan check: 1 failed, the other checks need the L")
+            print("floorplan check: 1 failed, the other checks need the square die")
             return 1
         macros = macros_of(layout, library)
         check_utilization(report, layout, outline, library, settings, cell_counts)
