@@ -31,9 +31,22 @@ report_checks -path_delay max -group_path_count $path_report_count \
   -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/10_final_setup.rpt
 report_checks -path_delay min -group_path_count $path_report_count \
   -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/10_final_hold.rpt
+
+# Limits with scan_en free, since the timer gives no slew on its tree while
+# the constraints hold it at 0
+unset_case_analysis [get_ports $case_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/10_final_limits.rpt
+set_case_analysis 0 [get_ports $case_ports]
+
+set file [open $report_dir/10_final_limits.rpt]
+set limit_count [regexp -all {VIOLATED} [read $file]]
+close $file
 
 stage_report 10_final
 corner_report 10_final
+set file [open $report_dir/10_final.txt a]
+puts $file [format "%-30s %d" limit_violations $limit_count]
+close $file
+puts [format "%-30s %d" limit_violations $limit_count]
 save_stage 10_final

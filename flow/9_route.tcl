@@ -23,10 +23,14 @@ estimate_parasitics -global_routing
 
 # Repair at global route
 # Routed wires load some nets more than the placement estimate did. Slew is
-# repaired with a margin, since extraction adds to it again. Hold moves at
-# the fast corner by a few ps and is repaired without the margin of the tree
-# stage. The nets are then routed again.
+# repaired with a margin, since extraction adds to it again. The timer gives
+# no slew on the scan_en tree while the constraints hold it at 0, so it is let
+# free for that repair, and again for hold as in the tree stage. Hold moves
+# at the fast corner by a few ps and is repaired without the tree stage's
+# margin. The nets are then routed again.
+unset_case_analysis [get_ports $case_ports]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports $case_ports]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports $case_ports]

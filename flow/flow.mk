@@ -86,9 +86,11 @@ CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+# Make keeps the time stamp that a file made by another rule had when it
+# started, so the rules below depend on the stage's database itself.
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/10_final.odb flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py \
-	  -rd def=$< -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd def=$(FLOW_BUILD)/final.def -rd out=$@ -rd top=$(DESIGN_TOP) \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  -rd cells="$(CELL_GDS)" -rd empty='fakeram.*' \
@@ -112,8 +114,8 @@ $(PLACED_PICTURE): $(FLOW_BUILD)/7_detail_place.def flow/picture.tcl flow/shrink
 
 LAYOUT_PICTURE ?= doc/layout.png
 
-$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/shrink_picture.py flow/settings.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_BUILD)/layout_large.png PICTURE_WIDTH=1200 \
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/10_final.odb flow/picture.tcl flow/shrink_picture.py flow/settings.tcl
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=$(FLOW_BUILD)/layout_large.png PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 	  > $(FLOW_BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_BUILD)/logs/layout_picture.log; exit 1; }
@@ -129,8 +131,7 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl flow/shrink_picture.
 SIGNOFF_CONFIG ?= signoff/sivash_dcb.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
-SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v \
-                  $(FLOW_BUILD)/final.gds
+SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/final.gds
 
 .PHONY: signoff
 signoff: $(SIGNOFF_INPUTS)
