@@ -131,11 +131,12 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/10_final.odb flow/picture.tcl flow/shrink_pictu
 SIGNOFF_CONFIG ?= signoff/sivash_dcb.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
 SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/final.gds
 
 .PHONY: signoff
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 .PHONY: synth floorplan global_place place cts route final gds picture layout_picture
 synth:          $(FLOW_BUILD)/1_synth.v
