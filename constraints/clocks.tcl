@@ -13,6 +13,15 @@ create_clock -name pclk     -period $apb_period  [get_ports pclk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fab pclk}]
 
 # ==========================================================================
+# Clock transitions
+# ==========================================================================
+# Sign-off bounds clock-pin transitions at 60 ps at its typical corner. The
+# same bound here lets the tree repair and the layout checks judge it at SS
+# and FF as well.
+set clock_transition 60
+set_max_transition -clock_path $clock_transition [all_clocks]
+
+# ==========================================================================
 # Uncertainty
 # ==========================================================================
 set_clock_uncertainty -setup  25 [get_clocks clk_core]
