@@ -9,6 +9,7 @@ TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 -include $(TOOLS_DIR)pnr.mk
 -include $(TOOLS_DIR)equiv.mk
 -include $(TOOLS_DIR)checks.mk
+-include $(TOOLS_DIR)views.mk
 
 # Commands that the project runs and does not install
 TOOL_COMMANDS := signoff gatesyn laypnr eqcheck poppy
