@@ -12,6 +12,7 @@ help:
 	@echo "make place            flow through detailed placement"
 	@echo "make equiv            placed netlist proved equal to the RTL"
 	@echo "make check-floorplan  placed layout against the floorplan and scan targets"
+	@echo "make views            hand-off views of the routed block"
 	@echo "make signoff          every stage and the whole sign-off run"
 
 # Tool commands and options
@@ -31,6 +32,9 @@ include tools/tools.mk
 
 # The project's own checks of the final layout
 include scripts/checks.mk
+
+# Hand-off views of the routed block
+-include flow/views.mk
 
 # ============================================================================
 # Tests

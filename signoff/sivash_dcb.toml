@@ -135,3 +135,23 @@ output_ns  = [0.0, 5.0]
 # The parent grid feeds the M7 straps at its own via points. They are listed
 # here as power.sources once the chip grid fixes their pitch, and until then
 # the drop is taken from every M7 supply pin.
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+# make views writes these from the routed database before each whole run.
+[[rebuilt]]
+committed = "views/sivash_dcb.lef"
+built     = "build/views/sivash_dcb.lef"
+
+[[rebuilt]]
+committed = "views/sivash_dcb_SS.lib"
+built     = "build/views/sivash_dcb_SS.lib"
+
+[[rebuilt]]
+committed = "views/sivash_dcb_TT.lib"
+built     = "build/views/sivash_dcb_TT.lib"
+
+[[rebuilt]]
+committed = "views/sivash_dcb_FF.lib"
+built     = "build/views/sivash_dcb_FF.lib"
