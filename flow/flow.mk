@@ -134,8 +134,12 @@ SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/final.gds
 
-.PHONY: signoff
-signoff: $(SIGNOFF_INPUTS)
+# The own checks join make signoff beside the run, so that with -j they
+# run at the same time.
+.PHONY: signoff signoff-run
+signoff: signoff-run
+
+signoff-run: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 .PHONY: synth floorplan global_place place cts route final gds picture layout_picture

@@ -38,7 +38,7 @@ views: $(VIEWS_FILES) $(VIEWS_DB) $(VIEWS_GDS)
 	@ls -l $(VIEWS_FILES)
 
 # Sign-off compares the committed LEF and Liberty with the ones built here.
-signoff: views
+signoff-run: views
 
 # Abstract and utilization
 $(call VIEW,.lef) $(VIEWS_WORK)/area.txt &: $(VIEWS_DB) flow/views/abstract.tcl $(FLOW_COMMON) $(VIEWS_RTL_TOP)

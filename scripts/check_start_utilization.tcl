@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # its northeast quarter, the notch.
 set die    [$block getDieArea]
 set side   [expr {max([$die dx], [$die dy]) / $units}]
-set count  [llength [[$block getDieAreaPolygon] getPoints]]
+set count  [llength [lsort -unique [[$block getDieAreaPolygon] getPoints]]]
 set l_area [expr {0.75 * [$die dx] * [$die dy] / $units / $units}]
 
 puts [format "FIGURE start_cells %d" $cells]
