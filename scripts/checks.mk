@@ -87,7 +87,8 @@ check-start-utilization:
 	CHECK_START_DB=$(START_DB) $(CHECK_DB_READER) scripts/check_start_utilization.tcl
 
 # Every check runs, and the table gives each verdict and figure.
-own-checks:
+# The checks read the final layout, so it is built before they start.
+own-checks: $(FLOW_BUILD)/10_final.odb
 	mkdir -p $(OWN_CHECKS_DIR)
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory check-$$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
