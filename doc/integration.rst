@@ -14,10 +14,14 @@ derivations behind the figures here in the Sivash-DCB specification.
 1 Outline and pins
 ==================
 
+1.1 Outline
+-----------
+
 The outline is a square of side S with its northeast quarter cut away. S is
 264.60 µm, fixed at RTL freeze from the synthesized area at a starting
-utilization of 53%, so the die square is 70,013 µm² and the L 52,510 µm². The corners of the L are
-given below, from the southwest corner of the bounding square.
+utilization of 53%, so the die square is 70,013 µm² and the L 52,510 µm².
+The corners of the L are given below, from the southwest corner of the
+bounding square.
 
 .. table:: Corners of the outline
 
@@ -32,39 +36,115 @@ given below, from the southwest corner of the bounding square.
    northwest         (0, S)
    ================  ============
 
-The block has no cell, wire, via or supply strap in the notch, which is left
-whole for the retry buffer. In the LEF view the size is the bounding square,
-the L is given as an overlap shape, and the obstructions cover the L alone.
+In the block's DEF the die is the bounding square, and the core and its
+rows are the L, 1.08 µm inside its edges. Routing blockages on M1 to M7
+keep the notch free. On the layers that hold link pins (M4 to M7) the
+blockage starts 96 nm beyond the pins' outer ends over the span of the
+pins, because the router treats a blockage as wide metal, which needs
+72 nm to a minimum wire, rounded up to 96 nm. Elsewhere it meets the notch
+edge. The block has no cell, wire, via or supply strap in the notch, which
+is left whole for the retry buffer.
 
-The pins of each edge are listed below in order. Within each channel the
-pins follow the port order of the interface specification, sections 2.2,
-3.1, 4 and 8. The pin counts hold for any value of S.
+The LEF abstract has the bounding square as its size, obstructions on M1 to
+M7 over the L alone, and the L as its OVERLAP shape. The parent sees the L
+only if its technology LEF declares a layer of TYPE OVERLAP. The kit's
+technology LEF has that layer commented out, so the parent must read a copy
+in which it is declared. Otherwise the reader drops the OVERLAP shape with
+a warning, keeps the metal obstructions and takes the whole square for the
+block.
 
-.. table:: Pin order on each edge
+1.2 Pins
+--------
 
-   ====================  ===========================  ========  =====  ==========================================
-   Edge                  Order runs from              Layers    Pins   Pins in order
-   ====================  ===========================  ========  =====  ==========================================
-   south                 southwest to southeast       M5, M7    1,269  ``axi_ar*``, ``axi_r*``, ``clk_core``,
-                         corner                                        ``clk_fab``, ``axi_aw*``, ``axi_w*``,
-                                                                       ``axi_b*``
-   east, lower half      none                         none      0
-   notch south           notch corner to east notch   M5, M7    669    ``d2h_req_*``, ``d2h_rsp_*``,
-                                                                       ``d2h_data_*``
-   notch west            notch corner to north notch  M4, M6    616    ``h2d_req_*``, ``h2d_rsp_*``,
-                                                                       ``h2d_data_*``
-   north, west half      none                         none      0
-   west                  southwest to northwest       M4, M6    127    ``rst_core_n``, ``rst_fab_n``,
-                         corner                                        ``rst_apb_n``, ``pclk``, ``apb_*``,
-                                                                       ``scan_en``, ``scan_in``, ``scan_out``
-   ====================  ===========================  ========  =====  ==========================================
+Every signal pin is a single shape on an edge of the L, centred on a track
+of its layer. The pins of each edge are given below as their shapes lie in
+the LEF abstract. Places are pin centres along the edge, in µm from the
+southwest corner of the bounding square. The pin counts hold for any value
+of S.
 
-The AR and R channels lie under the southwest quarter, the AW, W and B
-channels under the southeast quarter, and the two clocks at the middle of
-the south edge.
+.. table:: Pins on each edge
+
+   ====================  ==================  ========  =====  ==================================================
+   Edge                  Order runs          Layers    Pins   Pins along the edge
+   ====================  ==================  ========  =====  ==================================================
+   south                 west to east        M5, M7    1,269  AR and R channels interleaved from 19.8 to 85.4,
+                                                              with the 75 AR pins between 53.8 and 64.1.
+                                                              ``clk_core`` at 131.82 and ``clk_fab`` at 132.78,
+                                                              both on M5. AW, B and the first W pins
+                                                              interleaved from 134.4 to 140.6, then the rest of
+                                                              the W channel to 262.4.
+   east, lower half      none                none      0
+   notch south           notch corner to     M5, M7    669    ``d2h_req_*``, then ``d2h_rsp_*``, then
+                         east notch                           ``d2h_data_*``, each in name order, from 134.3
+                                                              to 262.4.
+   notch west            notch corner to     M4, M6    616    ``h2d_req_*``, then ``h2d_rsp_*``, then
+                         north notch                          ``h2d_data_*``, each in name order, from 134.3
+                                                              to 262.4.
+   north, west half      none                none      0
+   west                  south to north      M4, M6    127    ``scan_in`` and ``scan_out`` bits, all on M4,
+                                                              spread over the whole edge from 2.7 to 260.0.
+                                                              APB pins interleaved from 77.7 to 88.7, with
+                                                              ``pclk`` at 82.6.
+                                                              ``rst_fab_n`` at 44.0, ``rst_apb_n`` at 76.6,
+                                                              ``scan_en`` at 109.2 and ``rst_core_n`` at 127.6.
+   ====================  ==================  ========  =====  ==================================================
+
+On the notch edges the pins run outward from the notch corner and take
+turns between the two layers of the edge. The request channel lies next to
+the corner, the response channel beyond it and the data channel beyond
+that. Within each channel the ports follow the dictionary order of their
+names (for D2H requests ``addr``, ``cqid``, ``credit``, ``opcode``,
+``valid``), and the bits of a bus run from 0 up. This is not the port order
+of the interface specification.
+
+On the south and west edges the pin placer chose the order within each
+region, so the channels that share a region are interleaved and follow no
+name order. The AR and R channels lie under the southwest quarter, the AW,
+W and B channels under the southeast quarter, and the two clocks at the
+middle of the south edge. The LEF lists its pins by channel in the port
+order of the top module, which is not their order along the edge.
+
+1.3 The two copies
+------------------
+
+Both copies are placed in R0. The abstract has no SYMMETRY, so no other
+orientation is allowed, because a mirrored copy would have the pins of one
+layer off the parent's tracks. The kit's track script puts the M7 tracks at
+0.016 µm plus multiples of 0.064 µm in x, and the M6 tracks at the same
+values in y. Mirrored about its vertical axis, a pin at x moves to S − x,
+which is on an M7 track only if S − 0.032 µm is a multiple of 0.064 µm. It
+is not (264.568 / 0.064 = 4,133.875), so all 855 M7 pins land 8 nm off
+their tracks. Mirrored about its horizontal axis, all 347 M6 pins land 8 nm
+off in y. The M4 and M5 tracks, at 0.012 µm plus multiples of 0.048 µm,
+would stay on track (264.576 / 0.048 = 5,512).
+
+The pins on the horizontal edges are on M5 and M7 and set the grid in x,
+and those on the vertical edges are on M4 and M6 and set it in y. With the
+parent's tracks made by the kit's track script from the parent's origin,
+every pin of a copy lies on a track when the copy's origin is a multiple of
+0.192 µm in x and in y, the least common multiple of the 0.048 µm and
+0.064 µm pitches.
+
+The notch of each copy is its northeast quarter. The second port's retry
+buffer must therefore sit in the second copy's notch exactly as the first
+port's does, with the D2H channels crossing the notch's south edge and the
+H2D channels its west edge. The second link layer has the same orientation
+as the first and cannot be its mirror image.
+
+Nothing in the block depends on which copy it is. Both copies are the same
+netlist, layout and views. The clock trees of each copy start at its own
+pins, so the insertion delays of the timing models and the ±25 ps window
+between ``clk_fab`` and ``clk_core`` (section 2.1) hold at the pins of each
+copy. The chip balances each copy's clocks to that copy's pins, and the
+two copies need not be balanced to each other. The parent connects the
+pins by name, and each pin lies at the same place in both copies, as do
+the M7 supply straps (section 5).
 
 2 Clocks and resets
 ===================
+
+2.1 Clocks
+----------
 
 ``clk_core`` (1125 MHz) and ``clk_fab`` (562.5 MHz) must come from the same
 PLL, with ``clk_fab`` divided outside the block. The rising edges of
@@ -75,11 +155,42 @@ and their insertion delays are given in the Liberty views, so the chip's
 clock tree balances the two clocks to the pins and not to the registers.
 The AXI ports are timed against ``clk_fab`` at the pins. ``pclk`` (100 MHz)
 is asynchronous to both. In the shift mode all three clock pins run at
-100 MHz.
+100 MHz (section 6.2).
+
+2.2 Resets
+----------
 
 All resets are synchronous inside the block, so all clocks must run while
 any reset is asserted. Each reset must stay asserted for at least the
 minimum of the interface specification, section 7.2.
+
+Each reset pin is asynchronous to every clock and is sampled by a
+synchronizer in its own clock. The block's constraints set the following
+on the path from each pin to the first stage of its synchronizer.
+
+.. table:: Reset pin constraints of the block
+
+   ===============  ============  ===========  ==================  ==================  ==========
+   Pin              Clock         Input delay  Maximum delay,      Maximum delay,      Hold check
+                                               functional mode     shift mode
+   ===============  ============  ===========  ==================  ==================  ==========
+   ``rst_core_n``   ``clk_core``  0            888.9 ps            10 ns               dropped
+   ``rst_fab_n``    ``clk_fab``   0            1777.8 ps           10 ns               dropped
+   ``rst_apb_n``    ``pclk``      0            10 ns               10 ns               dropped
+   ===============  ============  ===========  ==================  ==================  ==========
+
+The maximum delay is one period of the synchronizer's clock, counted
+without clock latency (``set_max_delay -ignore_clock_latency``), and the
+hold check is dropped with ``set_false_path -hold``, because a release may
+land in either of two cycles and the synchronizer resolves it. The input
+delay of 0 against the clock only gives the timer a launching clock.
+
+The timing models do not carry these exceptions. In the Liberty views each
+reset pin has ordinary setup and hold arcs to its own clock, and at SS the
+hold requirement of ``rst_core_n`` and ``rst_fab_n`` lies between 206 and
+292 ps. The parent must therefore give every reset pin of each copy the
+same asynchronous treatment as the table above, or one of its own, and
+must not time these arcs as synchronous paths.
 
 3 Link layer
 ============
@@ -154,48 +265,146 @@ after a core reset.
 ========
 
 The block's supply pins, ``VDD`` and ``VSS``, are its straps on M7. The
-parent grid must connect to each M7 strap at the via points listed as
-sources in the block's sign-off configuration, because the block's IR-drop
-figure holds only for those feeds. The block is signed off alone at 3%
-static drop for each rail at the slow corner. Drops add across levels, so
-the drop of the parent grid must be held within the chip's budget
-apart from these 3%. The block routes no signal above M7, and the parent
-may route over it on M8 and above.
+straps run from south to north, 0.544 µm wide at a pitch of 10.8 µm for
+each rail, with the ``VDD`` and ``VSS`` straps 0.544 µm apart. Each rail
+has 26 M7 pin shapes, 52 in all. Of each rail's shapes, 12 straps lie west
+of the notch and run the full height, 13 lie east of it and stop below
+the notch at y = 132.0 or 132.2 µm, and one 0.16 µm stripe lies near the west
+edge between y = 168.8 and 261.3 µm. The parent's M8 straps must cross the
+lower half of the block to reach the eastern straps.
+
+Sign-off takes every M7 supply pin shape of the block as a source, 26 for
+each rail, and lists no via points of its own. The block's limit of 3%
+static drop for each rail at the slow corner is judged that way, so it
+holds at the chip only with the parent feeding every M7 strap. Once the
+chip grid fixes the pitch of its via points, those points can be given to
+the block's sign-off as its sources and the block judged again. Drops add
+across levels, so the drop of the parent grid must be held within the
+chip's budget apart from these 3%. The block routes no signal above M7,
+and the parent may route over it on M8 and above.
 
 6 Scan
 ======
 
-The block has 20 scan chains, 16 on ``clk_core``, 3 on ``clk_fab`` and 1 on
-``pclk``, with their ports as in the interface specification, section 8. No
-chain crosses a domain. ``scan_en`` must be held low in the functional mode,
-and is also the test enable of all clock gates. The chain lengths are those
-of the delivered netlist.
+6.1 Chains
+----------
+
+The block has 20 scan chains, with their ports as in the interface
+specification, section 8. No chain crosses a domain. ``scan_en`` must be
+held low in the functional mode, and is also the test enable of all clock
+gates. The chains of the delivered netlist are given below, and the scan
+description (section 7) gives the flops of each in order.
+
+.. table:: Scan chains of the delivered netlist
+
+   ===========  ============  ===============  ==================
+   Chains       Clock         Flops per chain  Inverted chains
+   ===========  ============  ===============  ==================
+   0 to 15      ``clk_core``  1,536 or 1,537   0 to 9
+   16 to 18     ``clk_fab``   1,639 or 1,640   18
+   19           ``pclk``      152              none
+   ===========  ============  ===============  ==================
+
+The chains hold 29,657 flops in all. An inverted chain gives out at
+``scan_out`` the complement of the bit shifted in at ``scan_in``.
+
+6.2 Shift mode at the parent
+----------------------------
+
+The parent times the shift mode with the shift Liberty models at SS, TT and
+FF, which are written from the shift constraints. They add the arcs of
+``scan_en``, which the functional models lack because the functional mode
+holds it at 0. The shift constraints define all three clocks at 10 ns with
+a common rising edge, and the parent must define them the same way. The
+tester drives and strobes the scan ports in the middle of the cycle, so
+each side keeps half the period of the chain's clock. The budgets outside
+the block in the shift mode are given below. Every output is loaded with
+5 fF.
+
+.. table:: Budgets outside the block in the shift mode
+
+   =============================  ============  ===============  ======
+   Ports                          Clock         Input, output    Share
+   =============================  ============  ===============  ======
+   ``scan_in``, ``scan_out``      chain's own   5 ns             50%
+   ``scan_en`` (input)            ``clk_core``  5 ns             50%
+   ``d2h_*``, ``h2d_*``           ``clk_core``  4 ns             40%
+   ``axi_*``                      ``clk_fab``   5 ns             50%
+   ``apb_*``                      ``pclk``      5 ns             50%
+   =============================  ============  ===============  ======
+
+The functional ports keep the share of the period that the functional mode
+gives them, and every minimum delay is 0. ``scan_en`` reaches every domain
+and is timed from ``clk_core`` alone, which the common edge allows.
 
 7 Hand-off views
 ================
 
-The views below are built by make from the routed database and are handed
-over with each release of the block.
+The views below are built by ``make views`` from the routed database into
+``build/views/``. The LEF abstract and the three functional Liberty models
+are also committed in ``views/``, and sign-off's rebuilt check compares
+each of them with the one just built. The others are built only. The
+layout database and the GDS are not copied and stay in the flow's build
+folder.
 
 .. table:: Hand-off views
 
-   =========  ==============================================================  ===================
-   View       Contents                                                        Number
-   =========  ==============================================================  ===================
-   GDS        the full layout, standard cells and macros merged               one
-   LEF        the L outline, signal pins, supply pins on M7, obstructions     one
-              on M1 to M7 over the L
-   Liberty    timing of all pins, with the clock insertion delays             one for each corner
-   netlist    routed Verilog netlist with the scan chains stitched            one
-   SPEF       parasitics of the routed block                                  one, as the kit has
-                                                                              one set of rules
-   SDC        constraints of the block                                        one for each mode
-                                                                              (``func``, ``shift``)
-   =========  ==============================================================  ===================
+   ==================================  ===================================================  ===============  =========
+   File                                Contents                                             Number           Committed
+   ==================================  ===================================================  ===============  =========
+   ``sivash_dcb.lef``                  bounding square, signal pins, supply pins on M7,     one              yes
+                                       obstructions on M1 to M7 over the L, the L as
+                                       OVERLAP shape
+   ``sivash_dcb_<corner>.lib``         functional timing model of every signal pin, with    one for each     yes
+                                       the clock insertion delays                           corner (SS,
+                                                                                            TT, FF)
+   ``sivash_dcb_shift_<corner>.lib``   shift timing model, with the arcs of ``scan_en``     one for each     no
+                                                                                            corner (SS,
+                                                                                            TT, FF)
+   ``sivash_dcb_<mode>.sdc``           stand-alone constraints of the routed block          one for each     no
+                                                                                            mode (``func``,
+                                                                                            ``shift``)
+   ``sivash_dcb.v``                    routed Verilog netlist with the scan chains          one              no
+                                       stitched
+   ``sivash_dcb.spef``                 parasitics of the routed block                       one, as the kit  no
+                                                                                            has one set of
+                                                                                            rules
+   ``sivash_dcb.def``                  routed layout                                        one              no
+   ``sivash_dcb_scan.txt``             scan chains traced through the netlist               one              no
+   ``sivash_dcb_figures.txt``          hold-buffer share, utilization of the L, power       one              no
+   ``10_final.odb``, ``final.gds``     layout database and full layout, standard cells      one each         no
+                                       and macros merged, in the flow's build folder
+   ==================================  ===================================================  ===============  =========
 
-The hold-buffer area is handed over with the views. It is the area of the
-cells added for hold on the final netlist, as a share of the standard-cell
-area, measured by the project's hold-buffer area script and recorded in
-``runs/``. The limit is 10%, and the budget of 7% is derived in the
-Sivash-DCB specification, section 12.4, where the first estimate comes to
-about 5%.
+The stand-alone constraints of each mode are written by the timer after the
+clock tree, from the routed DEF with the extracted parasitics and both
+layout corners loaded. The flow's constraints count each port budget from
+the clock's mean arrival at its registers, which they measure when they are
+read. The written file gives that arrival as the clock pin of the register
+nearest the mean at both corners (``-reference_pin``), so it sources
+nothing. The clocks are propagated. In ``make views-check`` each file is read
+against the flow's constraints on the routed netlist, and every worst slack
+of every clock and corner agrees within 1 ps.
+
+Each Liberty model is written in a session of its own with its corner's
+libraries alone, because with several corners loaded the fast model takes
+the slow corner's clock-to-output delays. The model's constraints are the
+mode's stand-alone constraints without the driving cells of the clock
+ports, which would otherwise count into every arc. ``make views-check``
+reads every model back with the timer.
+
+The scan description gives the clock, length, scan-in and scan-out port of
+each chain, and whether it is inverted, and then every flop of each chain
+from the one that ``scan_in`` feeds to the one that drives ``scan_out``.
+
+The figures file names the build folder and commit of each figure. The
+hold-buffer share is the area of the cells that hold repair added (the
+kit's delay cells and the buffers that the repair names as its own) on the
+delivered netlist, as a share of the standard-cell area without taps,
+fill, decap and macros, measured by the project's hold-buffer area script.
+The limit is 10%, and the budget of 7% is derived in the Sivash-DCB
+specification, section 12.4, where the first estimate comes to about 5%.
+The utilization is the area of the standard cells and macros over the area
+of the L, without taps, fill and decap, on the routed layout. The power on
+the workload at SS comes from a whole sign-off run, so the file leaves it
+open and the README gives it.

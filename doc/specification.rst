@@ -674,9 +674,11 @@ edge (the notch's south edge, 669 pins) gives each layer a pin every
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the logic and over
 each macro, and straps on M7 that are the block's supply pins. The M5 straps
-over a macro connect to its M4 supply stripes. The parent grid feeds the M7
-straps at its via points, which the sign-off configuration lists as the
-sources for the IR-drop analysis.
+over a macro connect to its M4 supply stripes. The macro grid's M6 straps
+run at half the core pitch, 2.7 µm, so that the 6 µm tall payload SRAM has
+two VDD and three VSS straps, each with its own stack to M7. The parent
+grid feeds every M7 strap, and the IR-drop analysis takes every M7 supply
+pin shape as a source.
 
 The static drop of each rail must stay within 3% of the supply at the slow
 corner, 18.9 mV at 0.63 V. The analysis takes 1.6 mW for each 256x128 macro
