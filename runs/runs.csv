@@ -18,3 +18,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-24,07:47,3d8bbf2,sign-off parts on the notch trial,signoff (PARTIAL),,,,,0,106186,18367.6,,2026-12-24_closure.rst,signoff --only placement/macros/routing/grid/power/ir and slack/electrical on the trial layout: all passed but the pending drop row; IR VDD 2.29% and VSS 1.49%; power 73.52 mW; the clocks check was stopped after 70 min to free the machine for the final run
 2026-12-24,08:24,860fa4a,clean clone,10_final,38.1,0.0,3.8,,0,106186,18367.6,56.5,,synthesis to GDS in 4 min from an empty build folder; final DEF and synthesized netlist byte-equal to the trial's
 2026-12-24,10:12,c22adb4,CI on a clean clone,7_detail_place,,,,,,,,,,.ci/run with an empty HOME: 6 steps passed in 763 s (place 141 s, equivalence 65 s, early sign-off 532 s, floorplan 10 s, probes 14 s; bench, coverage and mutants beside them); run beside the final sign-off
+2026-12-24,11:56,ef56fed,make signoff (final),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-24_closure.rst,clean clone with empty build folder; SIGNOFF PASS with --record; IR VDD 2.29% VSS 1.49%; router 0; own checks 7 passed
