@@ -106,6 +106,15 @@ $(call VIEW,_figures.txt): $(call VIEW,.v) $(VIEWS_WORK)/area.txt flow/views/fig
 	python3 -B flow/views/figures.py --netlist $< --lef $(CHECK_LEFS) --area $(VIEWS_WORK)/area.txt \
 	  --build $(FLOW_BUILD) --gds $(VIEWS_GDS) --out $@
 
+# The power figure comes from the whole sign-off run, so make signoff writes
+# the figures again once that run has passed, with the power of its report.
+.PHONY: views-power
+signoff: views-power
+views-power: signoff-run $(call VIEW,.v) $(VIEWS_WORK)/area.txt
+	python3 -B flow/views/figures.py --netlist $(call VIEW,.v) --lef $(CHECK_LEFS) --area $(VIEWS_WORK)/area.txt \
+	  --build $(FLOW_BUILD) --gds $(VIEWS_GDS) --out $(call VIEW,_figures.txt) \
+	  --report $(SIGNOFF_OUT)/report.json
+
 # ============================================================================
 # Checks
 # ============================================================================

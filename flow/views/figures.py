@@ -7,13 +7,18 @@
 
 Usage: figures.py --netlist NETLIST.v --lef FILE [FILE ...] --area AREA.txt
                   --build FLOW_BUILD --gds GDS --out FIGURES.txt
+                  [--report REPORT.json]
 
 The hold-buffer share comes from the project's hold-buffer area script on
 the delivered netlist, and the utilization from the abstract's session.
-Each figure names the build folder and the commit of the run.
+The power comes from the report of a whole sign-off run (--report), which
+must have judged this GDS; without it the power line says that no run has
+given it yet. Each figure names the build folder and the commit of the run.
 """
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -58,6 +63,42 @@ def area_figures(path):
     return figures
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as file:
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise FigureError(f"{path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def power_figure(path, gds):
+    """The workload power at SS from a whole sign-off run on this GDS."""
+    try:
+        with open(path) as file:
+            report = json.load(file)
+    except (OSError, ValueError) as error:
+        raise FigureError(f"{path}: {error}")
+    judged = {os.path.normpath(name): digest for name, digest in report.get("inputs", {}).items()}
+    gds_digest = next((digest for name, digest in judged.items() if name.endswith(".gds")), None)
+    if gds_digest is None:
+        raise FigureError(f"{path}: the run names no GDS among its inputs")
+    if gds_digest != sha256(gds):
+        raise FigureError(f"{path}: the run judged another GDS than {gds}")
+    check = report.get("checks", {}).get("power", {})
+    if check.get("status") != "pass":
+        raise FigureError(f"{path}: the power check did not pass ({check.get('status', 'not run')})")
+    totals = [item["text"] for item in check.get("items", []) if item.get("name") == "total"]
+    if len(totals) != 1 or not re.search(r"\bcorner SS\b", totals[0]):
+        raise FigureError(f"{path}: the power check gives no total at SS")
+    value = check.get("figures", {}).get("power_mw", {}).get("value")
+    if not isinstance(value, (int, float)):
+        raise FigureError(f"{path}: the power check has no power_mw figure")
+    return f"{value:.1f}", f"{os.path.dirname(path)}, verdict {report.get('verdict', '?')}", totals[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -66,12 +107,17 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--report")
     options = parser.parse_args()
 
     try:
         hold = hold_figures(options.netlist, options.lef)
         area = area_figures(options.area)
         run = f"{options.build}, commit {commit()}"
+        power = ("-", "none yet", "the power check of a whole sign-off run on this layout, at SS on the workload")
+        if options.report:
+            value, power_run, total = power_figure(options.report, options.gds)
+            power = (value, f"{power_run}, commit {commit()}", f"the power check of that run: {total}")
     except FigureError as error:
         print(f"error: {error}")
         return 1
@@ -84,8 +130,7 @@ def main():
         ("l_utilization_pct", area["utilization_pct"], run,
          f"cells {area['cell_area_um2']} and macros {area['macro_area_um2']} um2 over the L of "
          f"{area['l_area_um2']} um2, without taps, fill and decap"),
-        ("power_ss_workload_mw", "-", "none yet",
-         "the power check of a whole sign-off run on this layout, at SS on the workload"),
+        ("power_ss_workload_mw", *power),
     ]
     lines = [f"Figures of the hand-off views ({name})", "",
              f"The layout database and GDS stay in the flow's build folder: "
