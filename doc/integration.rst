@@ -406,5 +406,7 @@ The limit is 10%, and the budget of 7% is derived in the Sivash-DCB
 specification, section 12.4, where the first estimate comes to about 5%.
 The utilization is the area of the standard cells and macros over the area
 of the L, without taps, fill and decap, on the routed layout. The power on
-the workload at SS comes from a whole sign-off run, so the file leaves it
-open and the README gives it.
+the workload at SS comes from a whole sign-off run: ``make views`` alone
+leaves it open, and ``make signoff`` writes the file again once the run has
+passed, with the power of that run's report. The figure is taken only from
+a report whose judged GDS is the one handed over.
