@@ -9,13 +9,14 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-24,01:00,7903a04,clean repeat,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,S 264.60 um at 52.9%; global placement overflow 0.0990; placed netlist proved equal to the RTL in 45 s; floorplan check 8 passed
 2026-12-24,02:49,bf22a97,CI trial,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,fresh clone with the working tree on 4 cores; same figures as the row before; placed netlist equal to the RTL in 62 s; floorplan check 8 passed; 19.0 min for all CI steps
 2026-12-24,01:38,e8b4711,development pass,10_final,28.2,0.0,6.5,0,2570,102854,17296.1,56.8,2026-12-24_first_full_pass.rst,RTL of the working tree at 23:17 (before the credit and walk-staleness fixes) on the outline of S 259.20 um; the layout's own timing at SS (setup) and FF (hold); 1285 shorts and 1285 end-of-line spacing faults where notch pins meet the notch's routing blockage; clk_core insertion 261.8 ps and skew 29.3 ps at SS; hold cells 4.42% of cell area after the tree; SLVT 3.7%
-2026-12-24,03:31,8817f22,CI on a clean clone,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,all committed files only; 5 steps passed in 784 s (place 142 s, equivalence 59 s, early sign-off 574 s, floorplan 7 s; bench, coverage and mutants beside them)
-2026-12-24,04:41,e8b4711,make signoff,signoff (FAIL),40.0,0.0,5.6,,0,105717,18367.5,56.5,2026-12-24_first_full_pass.rst,frozen RTL (7903a04) rebuilt from synthesis at 01:44-01:48 by the working tree's flow whose later edits went into e8b4711; S 264.60 um; whole sign-off 02:17-04:41: 25 passed, 6 nothing to judge, structure failed (3 unread inputs, since listed), ir failed (VDD 4.22%), record error (no row); DRC and LVS pass; 2570 router reports against the notch blockage; power 72.9 mW
+2026-12-24,03:31,8817f22,CI on a clean clone,7_detail_place,49.6,0.0,,,,92366,17152.8,54.2,,"all committed files only; 5 steps passed in 784 s (place 142 s, equivalence 59 s, early sign-off 574 s, floorplan 7 s; bench, coverage and mutants beside them)"
+2026-12-24,04:41,e8b4711,make signoff,signoff (FAIL),40.0,0.0,5.6,,0,105717,18367.5,56.5,2026-12-24_first_full_pass.rst,"frozen RTL (7903a04) rebuilt from synthesis at 01:44-01:48 by the working tree's flow whose later edits went into e8b4711; S 264.60 um; whole sign-off 02:17-04:41: 25 passed, 6 nothing to judge, structure failed (3 unread inputs, since listed), ir failed (VDD 4.22%), record error (no row); DRC and LVS pass; 2570 router reports against the notch blockage; power 72.9 mW"
 2026-12-24,04:51,7e01df4,own checks,final layout,,,,,,105717,18367.5,,2026-12-24_first_full_pass.rst,make own-checks on the final netlist and layout of the sign-off run: 7 passed or not applicable (scan shift 0 wrong bits; hold cells 4.43%; SLVT 3.45%; clk_core 310.3/30.0 ps and clk_fab 315.1/19.2 ps at SS; crossing offset 15.9 ps SS; start utilization 52.93%; no clock-path slew limit)
 2026-12-24,06:51,3d8bbf2,notch trial,9_route (failed),22.5,0.0,4.3,,1285,,,,2026-12-24_closure.rst,working tree: square die with notch blockages one track beyond the link pins; 1285 Metal Spacing faults between pins and blockage; the stage then stopped on them
 2026-12-24,07:00,3d8bbf2,notch trial,9_route (failed),22.5,0.0,4.3,,0,,,,2026-12-24_closure.rst,working tree: blockage 96 nm beyond the pins over the whole notch edge; 0 router faults but M7 supply straps reached 24 nm into the notch and the stage stopped on them
 2026-12-24,07:08,3d8bbf2,notch trial,10_final,38.1,0.0,3.8,,0,106186,18367.6,56.5,2026-12-24_closure.rst,working tree later committed as 6332630 to 860fa4a: blockage 96 nm beyond the pins over their span; 0 router faults; nothing in the notch; 0 limit violators; layout's own timing at SS (setup) and FF (hold)
 2026-12-24,07:47,3d8bbf2,sign-off parts on the notch trial,signoff (PARTIAL),,,,,0,106186,18367.6,,2026-12-24_closure.rst,signoff --only placement/macros/routing/grid/power/ir and slack/electrical on the trial layout: all passed but the pending drop row; IR VDD 2.29% and VSS 1.49%; power 73.52 mW; the clocks check was stopped after 70 min to free the machine for the final run
 2026-12-24,08:24,860fa4a,clean clone,10_final,38.1,0.0,3.8,,0,106186,18367.6,56.5,,synthesis to GDS in 4 min from an empty build folder; final DEF and synthesized netlist byte-equal to the trial's
-2026-12-24,10:12,c22adb4,CI on a clean clone,7_detail_place,,,,,,,,,,.ci/run with an empty HOME: 6 steps passed in 763 s (place 141 s, equivalence 65 s, early sign-off 532 s, floorplan 10 s, probes 14 s; bench, coverage and mutants beside them); run beside the final sign-off
+2026-12-24,10:12,c22adb4,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 6 steps passed in 763 s (place 141 s, equivalence 65 s, early sign-off 532 s, floorplan 10 s, probes 14 s; bench, coverage and mutants beside them); run beside the final sign-off"
 2026-12-24,11:56,ef56fed,make signoff (final),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-24_closure.rst,clean clone with empty build folder; SIGNOFF PASS with --record; IR VDD 2.29% VSS 1.49%; router 0; own checks 7 passed
+2026-12-24,17:56,2d5cb4e,make signoff (release),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-24_release.rst,clean clone with empty build folder; SIGNOFF PASS with --release; record check 19 of 19 against the final run; all figures equal but the simulator time; own checks 7 passed
