@@ -5,13 +5,25 @@ Sivash-DCB release notes
 Release 1.0
 ===========
 
-Release 1.0 is commit ef56fed. It holds the frozen RTL (commit 7903a04,
+Release 1.0 is commit 2d5cb4e. It holds the frozen RTL (commit 7903a04,
 ``TRACKER_DEPTH`` = 72), the flow that builds it to GDS on the outline of
-S = 264.60 µm, and the hand-off views. The layout of that commit was built
-from a clean clone with an empty build folder by
-``make -k -j3 signoff SIGNOFF_FLAGS=--record``, and the whole sign-off on
-it ended in SIGNOFF PASS. Its figures are those of the README and of
-``runs/2026-12-24_closure.rst``.
+S = 264.60 µm, the hand-off views and the figures file that names the
+power. The commits after it change only the README, the documents and the
+run records.
+
+The release run built commit 2d5cb4e from a clean clone with an empty
+build folder by ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` on
+2026-12-24, from 15:01 to 17:56. The whole sign-off ended in SIGNOFF PASS
+under the release bars, with nothing on the pending list, and the own
+checks beside it passed. Its figures equal those that the final run of
+commit ef56fed recorded in ``runs/signoff.csv``, but the simulator's run
+time. Its DEF, routed netlist, parasitics, constraints, Liberty models
+and LEF equal that run's byte for byte; the figures file differs, since it
+names the commit and now gives the power. The
+figures are those of the README and of the run record "Release run,
+2026-12-24" in ``runs/``: setup +45.9 ps at SS, hold +3.5 ps at FF, IR
+drop 2.29% on VDD and 1.49% on VSS, 73.5 mW on the workload at SS, and a
+die of 70,013 µm².
 
 The views below are built by ``make views`` from the routed database.
 
@@ -30,6 +42,14 @@ The views below are built by ``make views`` from the routed database.
    GDS and routed database                    ``build/flow/final.gds``, ``10_final``   no
    =========================================  =======================================  ==========
 
-Open in this release:
+Open in this release, none of them a sign-off item:
 
-- The release run with ``--release`` was not made; the final run above ran without that flag.
+- Read data is ordered in 16 classes by the low four bits of the AXI ID,
+  so two IDs that share a class wait for each other (the Sivash-DCB
+  specification, section 13.5, with the other known weaknesses).
+- Three mutants survive and cannot be reached by any stimulus, for the
+  reasons that section gives.
+- The SRAM models are typical only, so timing, power and drop through the
+  macros are estimates.
+- The parent grid's feed points are not yet fixed, so the drop is taken
+  from every M7 supply pin of the block.
