@@ -20,3 +20,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-24,10:12,c22adb4,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 6 steps passed in 763 s (place 141 s, equivalence 65 s, early sign-off 532 s, floorplan 10 s, probes 14 s; bench, coverage and mutants beside them); run beside the final sign-off"
 2026-12-24,11:56,ef56fed,make signoff (final),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-24_closure.rst,clean clone with empty build folder; SIGNOFF PASS with --record; IR VDD 2.29% VSS 1.49%; router 0; own checks 7 passed
 2026-12-24,17:56,2d5cb4e,make signoff (release),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-24_release.rst,clean clone with empty build folder; SIGNOFF PASS with --release; record check 19 of 19 against the final run; all figures equal but the simulator time; own checks 7 passed
+2026-12-24,18:22,18f008c,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 6 steps passed in 599 s (place 116 s, equivalence 51 s, early sign-off 413 s, floorplan 8 s, probes 11 s; bench, coverage and mutants beside them)"
