@@ -36,6 +36,9 @@ include scripts/checks.mk
 # Hand-off views of the routed block
 -include flow/views.mk
 
+# ECO 1 on the routed block
+-include eco/eco.mk
+
 # ============================================================================
 # Tests
 # ============================================================================

@@ -2,35 +2,41 @@
 # bench.mk
 # Testbench build, runs and trace replay
 # ----------------------------------------------------------------------------
-SIM_DIR       := $(BUILD)/sim
+SIM_DIR       ?= $(BUILD)/sim
 BENCH_TOP     := sivash_dcb_tb
 BENCH_PERIOD  := +period_ns=0.889
 BENCH_JOBS    ?= 4
 
 # The design's files and the bench's runs are read from design.json, so the
-# runs here are the runs of sign-off.
-DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# runs here are the runs of sign-off. A patched copy gives its own
+# description, bench folder and tests folder.
+BENCH_DESIGN  ?= design.json
+BENCH_TB      ?= tb
+BENCH_TESTS   ?= tests
+bench_field    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))$(1)))' 2> /dev/null)
+DESIGN_FILES  := $(call bench_field,["files"])
+BENCH_FILES   := $(call bench_field,["bench"]["files"])
 # The probes reach inside the units, so sign-off's bench, which must not,
 # leaves them out. Every run here binds them in.
-PROBE_FILES   := tb/dcb_rtl_probes.sv
-BENCH_SOURCES := $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) tb/sivash_dcb_tests.svh
+PROBE_FILES   := $(BENCH_TB)/dcb_rtl_probes.sv
+BENCH_SOURCES := $(DESIGN_FILES) $(BENCH_TB)/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) \
+                 $(BENCH_TB)/sivash_dcb_tests.svh
 
 .PHONY: sim sim-build sim-four-state trace-check
 
 # ============================================================================
 # Build
 # ============================================================================
-$(SIM_DIR)/files.f: design.json tb/bench.mk
+$(SIM_DIR)/files.f: $(BENCH_DESIGN) tb/bench.mk
 	mkdir -p $(SIM_DIR)
-	printf '%s\n' $(DESIGN_FILES) tb/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) > $@
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_TB)/models/icg_cell.sv $(BENCH_FILES) $(PROBE_FILES) > $@
 
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(BENCH_DESIGN)
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $@
 
 $(call sim_binary,$(BENCH_TOP),$(SIM_DIR)/obj): $(SIM_DIR)/files.f $(BENCH_SOURCES)
-	$(call sim_compile,$(BENCH_TOP),$(SIM_DIR)/files.f,tb,$(SIM_DIR)/obj) > $(SIM_DIR)/build.log 2>&1 \
+	$(call sim_compile,$(BENCH_TOP),$(SIM_DIR)/files.f,$(BENCH_TB),$(SIM_DIR)/obj) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -20 $(SIM_DIR)/build.log; exit 1)
 
 sim-build: $(call sim_binary,$(BENCH_TOP),$(SIM_DIR)/obj)
@@ -54,7 +60,7 @@ sim-four-state: $(SIM_DIR)/files.f
 	rm -f $(SIM_DIR)/four.*.log
 	for run in $(FOUR_STATE_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
-	  timeout 900 $(call sim_four_state,$(BENCH_TOP),$(SIM_DIR)/files.f,tb,$$seed) \
+	  timeout 900 $(call sim_four_state,$(BENCH_TOP),$(SIM_DIR)/files.f,$(BENCH_TB),$$seed) \
 	    +test=$$test +seed=$$seed $(BENCH_PERIOD) > $(SIM_DIR)/four.test=$$test,seed=$$seed.log 2>&1; \
 	done; true
 	python3 tests/bench_summary.py $(SIM_DIR) four
@@ -73,5 +79,5 @@ trace-check: sim-build
 	  timeout 600 $(call sim_binary,$(BENCH_TOP),$(SIM_DIR)/obj) +test=$$test +seed=$$seed +trace $(BENCH_PERIOD) \
 	    > $(SIM_DIR)/trace.$$test.log 2>&1; \
 	done
-	python3 tests/check_trace.py --expect-fail tests/cases/trace_bad_*.log
-	python3 tests/check_trace.py $(SIM_DIR)/trace.*.log tests/cases/trace_good_*.log
+	python3 $(BENCH_TESTS)/check_trace.py --expect-fail $(BENCH_TESTS)/cases/trace_bad_*.log
+	python3 $(BENCH_TESTS)/check_trace.py $(SIM_DIR)/trace.*.log $(BENCH_TESTS)/cases/trace_good_*.log
