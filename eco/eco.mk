@@ -2,7 +2,7 @@
 # eco.mk
 # Patched copy, bench, models and layout of ECO 1
 # ----------------------------------------------------------------------------
-ECO1_BUILD := $(BUILD)/eco1
+ECO1_BUILD ?= $(BUILD)/eco1
 ECO1_SRC   := $(ECO1_BUILD)/src
 
 # ============================================================================
@@ -43,3 +43,38 @@ eco1-sim eco1-sim-four-state eco1-trace-check: eco1-%: $(ECO1_BUILD)/design.json
 	$(MAKE) --no-print-directory $* $(ECO1_BENCH)
 
 -include eco/model.mk
+-include eco/layout.mk
+
+# ============================================================================
+# Sign-off of the ECO'd block
+# ============================================================================
+# The ECO's views and own checks run the release's rules on the ECO's build
+# folder. Its layout files are made by the rules above, so the inner make
+# takes them as they are.
+ECO1_FLOW    := $(ECO1_BUILD)/flow
+ECO1_DB      := $(ECO1_FLOW)/10_final.odb
+ECO1_LAYOUT  := $(ECO1_DB) $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef \
+                $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/1_synth.v
+ECO1_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_BUILD)/design.json"))["files"]))')
+ECO1_INNER    = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" \
+                $(addprefix -o ,$(ECO1_LAYOUT))
+ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff-eco1
+
+.PHONY: eco1-views eco1-own-checks eco1-views-power signoff-eco1 signoff-eco1-run
+eco1-views: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json
+	$(ECO1_INNER) views VIEWS_BUILD=$(ECO1_BUILD)/views
+
+eco1-own-checks: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json
+	$(ECO1_INNER) own-checks OWN_CHECKS_DIR=$(ECO1_BUILD)/own-checks \
+	  CHECK_DESIGN=$(ECO1_BUILD)/design.json START_DB=$(FLOW_BUILD)/4_pdn.odb
+
+signoff-eco1-run: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json eco1-views
+	signoff run signoff/sivash_dcb_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) \
+	  -D eco=$(ECO1_BUILD) $(SIGNOFF_FLAGS)
+
+eco1-views-power: signoff-eco1-run
+	$(ECO1_INNER) views-power-only VIEWS_BUILD=$(ECO1_BUILD)/views SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
+
+# The ECO alone, and with release 1.0 in make signoff
+signoff-eco1: signoff-eco1-run eco1-own-checks eco1-views-power
+signoff: signoff-eco1

@@ -108,12 +108,20 @@ $(call VIEW,_figures.txt): $(call VIEW,.v) $(VIEWS_WORK)/area.txt flow/views/fig
 
 # The power figure comes from the whole sign-off run, so make signoff writes
 # the figures again once that run has passed, with the power of its report.
-.PHONY: views-power
-signoff: views-power
-views-power: signoff-run $(call VIEW,.v) $(VIEWS_WORK)/area.txt
+# views-power-only does the same for a run made elsewhere.
+define views_power
 	python3 -B flow/views/figures.py --netlist $(call VIEW,.v) --lef $(CHECK_LEFS) --area $(VIEWS_WORK)/area.txt \
 	  --build $(FLOW_BUILD) --gds $(VIEWS_GDS) --out $(call VIEW,_figures.txt) \
 	  --report $(SIGNOFF_OUT)/report.json
+endef
+
+.PHONY: views-power views-power-only
+signoff: views-power
+views-power: signoff-run $(call VIEW,.v) $(VIEWS_WORK)/area.txt
+	$(views_power)
+
+views-power-only: $(call VIEW,.v) $(VIEWS_WORK)/area.txt
+	$(views_power)
 
 # ============================================================================
 # Checks
