@@ -22,14 +22,18 @@ gds   = "$eco/flow/final.gds"
 # ==========================================================================
 # Frozen
 # ==========================================================================
-# The ECO changes logic inside the tracker only, so the block keeps its
-# ports, pin shapes and pin order for the parent, its outline for the
-# parent's floorplan, and its clock tree, whose latencies the parent's
-# tree was built against.
+# The ECO changes logic inside the tracker only. Each kept item is what
+# the parent built against release 1.0.
 [frozen]
 start  = "build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "ECO 1 is a change of the tracker's response decode on the routed release 1.0, and the parent's floorplan, pins and clock tree stay as they were"
+keep   = [
+  "ports",       # the parent's netlist connects every port by name
+  "pins",        # the parent's wires end on the pin shapes of the LEF
+  "pin_order",   # the link layer and the AXI router sit in the pin order
+  "outline",     # the parent's floorplan holds the L and its notch
+  "clock_tree",  # the parent's tree is balanced against the block's latencies
+]
+reason = "ECO 1 changes the tracker's response decode on the routed release 1.0, whose abstract, timing views and clock latencies the parent uses"
 
 # ==========================================================================
 # Goals of the ECO
