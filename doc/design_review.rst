@@ -8,7 +8,8 @@ shown with a worked case and the plan was changed as listed. Rows 1 to 11
 are the findings of the Design review of the architecture plan, named by
 their titles, and row 12 is the point that it considered and left
 unchanged. Rows 13 to 16 were found later, when the plan was read again case
-by case against the interface specification. Each fix is part of the
+by case against the interface specification. Rows 17 to 19 are the findings
+of the design review of the ECO 1 plan, and each is fixed in release 1.1. Each fix is part of the
 Sivash-DCB specification or of the Sivash-DCB interface specification.
 
 The findings, their fixes and the test or run that covers each are given
@@ -86,4 +87,23 @@ below.
                                                                                     with DMA writes at 613 lines per 1000
                                                                                     fabric cycles and at most 64 entries
                                                                                     from 14 core cycles into the walk.
+   17   A held GO_WritePull       At one write line per fabric cycle the  high      A host whose GO waits behind its own    ``+test=workload``
+        still loses a line        write buffer launches exactly one pull            snoop sends that entry's WritePull on   (``held_go_write_lines_per_
+                                  per fabric cycle, so a combined                   time and the GO later; every other      kcycle`` 1000.0; the late
+                                  response held two fabric cycles                   write may take GO_WritePull             GO_WritePull is listed as
+                                  behind the host's snoop delays its                (integration notes, section 3.3).       ``late_combined_write_lines_
+                                  pull and the window reads 999.8.                                                          per_kcycle``, 999.8)
+   18   Cones taken by register   Each entry's stored UQID is clocked     medium    The ECO takes its change at every       ``+test=same_line`` (a
+        name miss the UQID        through a gate enabled by the entry's             changed endpoint, registers, clock-     GO_WritePull behind a staged
+        clock-gate enables        pull accept term, so a swap by                    gate enables and macro pins, from an    pull with a new UQID); the
+                                  register name keeps the 1.0 enables               equivalence run between the 1.0 routed  sign-off equivalence checks
+                                  and a GO_WritePull behind a staged                netlist and the resynthesized patched   of the ECO'd netlist
+                                  pull leaves with the old UQID.                    netlist.
+   19   A response for the entry  An entry is marked issued when loaded   medium    The accept terms of all three opcodes   ``+test=errors`` (GO,
+        in the request head is    into the request head. With request               exclude the entry in the request head.  WritePull and GO_WritePull
+        accepted                  credits at zero a GO, WritePull or                Release 1.0 lists the gap as a known    naming the head entry, and a
+                                  GO_WritePull naming it is accepted,               weakness (specification, section        GO naming a walk entry in the
+                                  the write retires, and a reallocated              13.5).                                  head, each counted once)
+                                  entry's request can go out twice
+                                  under one CQID.
    ===  ========================  ======================================  ========  ======================================  ============================

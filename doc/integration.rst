@@ -11,6 +11,10 @@ what the chip must provide and respect around the block. The ports
 themselves are given in the Sivash-DCB interface specification, and the
 derivations behind the figures here in the Sivash-DCB specification.
 
+These notes describe release 1.1, which is release 1.0 with ECO 1. The two
+releases have the same outline, pins and pin order, and differ at the
+ports only in the H2D responses that they accept (section 3.3).
+
 1 Outline and pins
 ==================
 
@@ -234,7 +238,8 @@ skew of the reset trees.
 -----------------
 
 The bridge relies on two rules of the host, which the protocol models of
-the Sivash-DCB specification showed to be needed.
+the Sivash-DCB specification showed to be needed. A GO_WritePull is a GO
+for both of them.
 
 GO is the host's ordering point. From the GO of a write until the data of
 that write has arrived, the host sends no read data and no GO for any other
@@ -247,6 +252,31 @@ The host sends no GO for a line while its own snoop to that line is
 unanswered. Otherwise a late RspIHitI can take back a line that the GO has
 just granted to the walker, and DONE can be reported while the host holds
 a line of the page.
+
+In release 1.1 the host may answer a write with one GO_WritePull or with a
+separate GO and WritePull, and may choose the form for each write. It never
+uses both forms on one entry, because the second response would then be
+dropped, or would name a later request under the same CQID (Sivash-DCB
+interface specification, section 2.4).
+
+A host whose GO must wait behind its own unanswered snoop sends that
+entry's WritePull on time as a message of its own, and the GO later, once
+the snoop is answered. It may answer every other write with GO_WritePull.
+The reason is the write rate. At one write line per fabric cycle the write
+buffer launches exactly one pull per fabric cycle, so a pull that arrives
+late leaves its slot empty, and the line is never made up. A late
+GO_WritePull delays the pull with the GO, and the measuring window then
+loses a line as it does in release 1.0. With combined responses the H2D
+response channel carries one message per write line and is half full, so a
+late GO takes a free slot of the channel and displaces no pull.
+
+A host of release 1.0 answers every write with a separate GO and WritePull
+and never sends opcode 2, which release 1.0 drops and counts as an error.
+There the H2D response channel is full at one write line per fabric cycle,
+and a GO held behind the host's own snoop costs a line of the write rate
+(Sivash-DCB specification, section 13.5). The ``ID`` register reads the
+same in both releases, so a host that serves both is set up for the
+release of the block that it is connected to.
 
 4 AXI interconnect
 ==================
@@ -345,7 +375,9 @@ The views below are built by ``make views`` from the routed database into
 are also committed in ``views/``, and sign-off's rebuilt check compares
 each of them with the one just built. The others are built only. The
 layout database and the GDS are not copied and stay in the flow's build
-folder.
+folder. The views of release 1.1 are built in the same way from the routed
+database of ECO 1 (Sivash-DCB specification, section 15), and the LEF
+abstract of release 1.1 is the same as that of release 1.0.
 
 .. table:: Hand-off views
 

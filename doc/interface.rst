@@ -8,6 +8,12 @@ outside the block is given here, with the outcome wherever two requests can
 meet on one address or resource. Widths and counts come from the package
 ``dcb_pkg``. All times are in cycles of the clock named in each section.
 
+This edition describes release 1.1, which is release 1.0 with ECO 1. ECO 1
+adds the combined GO_WritePull response on the H2D response channel and
+drops every response that names an entry whose request has not left the
+pins. Release 1.0 has the same ports and registers, and differs only as
+section 2.6 gives.
+
 1 Clocks and resets
 ===================
 
@@ -110,9 +116,11 @@ credits carry one line per fabric cycle.
    ``h2d_req_uqid``        in     12     tag returned in the response
    ``h2d_req_credit``      out    1      one snoop credit
    ``h2d_rsp_valid``       in     1      response message
-   ``h2d_rsp_opcode``      in     2      0 GO, 1 WritePull; 2 and 3 are errors
+   ``h2d_rsp_opcode``      in     2      0 GO, 1 WritePull, 2 GO_WritePull, 3 error
+                                         (section 2.4)
    ``h2d_rsp_cqid``        in     12     entry that the response is for
-   ``h2d_rsp_uqid``        in     12     for WritePull, the tag of the D2H data
+   ``h2d_rsp_uqid``        in     12     for WritePull and GO_WritePull, the tag of the
+                                         D2H data
    ``h2d_rsp_credit``      out    1      one response credit
    ``h2d_data_valid``      in     1      read data message
    ``h2d_data_cqid``       in     12     read slot that the data is for
@@ -150,11 +158,27 @@ request has left the pins.
    RdCurr        each AXI read line          one H2D data message naming the slot
    RdOwnNoData   each line of a page walk    one GO naming the entry
    ItoMWr        full line write (all 64     one GO and one WritePull naming the
-                 strobes set), not evicted   entry, in either order
+                 strobes set), not evicted   entry, in either order, or one
+                                             GO_WritePull naming the entry
    WOWrInv       partial line write          as ItoMWr
    DirtyEvict    full or partial line with   as ItoMWr
                  ``axi_awuser[0]`` set
    ============  ==========================  =========================================
+
+The H2D response opcodes are given below.
+
+.. table:: H2D response opcodes
+
+   ======  ============  ================================================================
+   Opcode  Response      Meaning
+   ======  ============  ================================================================
+   0       GO            the request of the named entry is globally observed
+   1       WritePull     the data of the named write entry is pulled, with
+                         ``h2d_rsp_uqid`` as the tag of the D2H data
+   2       GO_WritePull  the GO and the WritePull of the named write entry in one
+                         message, with ``h2d_rsp_uqid`` as the tag of the D2H data
+   3       none          error, always dropped and counted
+   ======  ============  ================================================================
 
 On a WritePull the bridge sends one D2H data message carrying the pull's
 UQID, the line and its byte enables. The byte enables are all set for
@@ -164,16 +188,53 @@ been handed to the D2H data sender, from which it always leaves. Without
 contention, the D2H data message leaves the pins at most 6 core cycles
 after the cycle in which the WritePull is at the pins.
 
+An accepted GO_WritePull does what a GO and a WritePull of the entry do
+together. The bridge sends the D2H data message as for a WritePull, within
+the same 6 core cycles of the GO_WritePull at the pins, and the write
+retires once its line has been handed to the D2H data sender. Requests to
+the same line that wait for the write are woken as after a separate GO and
+WritePull.
+
 The entry of a retired write can be allocated again at once, so its CQID
 can name a new request while the data of the retired write still waits in
 the bridge for a D2H data credit. A D2H data message is matched to its
 write by its UQID, never by a CQID.
 
-A response is dropped and counted in ``ERROR_COUNT`` when its CQID names a
-read slot or a free entry, when it is a WritePull for a walk entry, a second
-GO or a second WritePull for one entry, or has opcode 2 or 3. H2D data is
-dropped and counted when its CQID names a tracker entry or a slot with no
-read outstanding.
+Every response is accepted whole or dropped whole. A dropped response
+changes no entry and adds one to ``ERROR_COUNT``, a dropped GO_WritePull
+included. The cases in which a response is dropped are given below.
+
+.. table:: Dropped responses
+
+   ============  =====================================================================
+   Response      Dropped and counted when its CQID names
+   ============  =====================================================================
+   any opcode    a read slot, a free entry, or an entry whose request has not left
+                 the pins
+   GO            an entry that already has its GO
+   WritePull     a walk entry, or an entry that already has its WritePull
+   GO_WritePull  a walk entry, or an entry that already has its GO or its WritePull
+   opcode 3      any entry or slot
+   ============  =====================================================================
+
+The rule on a request that has not left the pins holds for all three
+opcodes, including an entry whose request is held in the bridge for a D2H
+request credit. The bridge judges a response in the core cycle after the
+response is at the pins. A response is therefore dropped under this rule
+when it is at the pins two or more core cycles before its request is at the
+D2H request pins, and is accepted like any other when it is at the pins in
+the cycle just before its request.
+
+The host can answer some writes with GO_WritePull and others with a
+separate GO and WritePull, but it never mixes the two forms on one entry.
+A GO_WritePull that follows a GO or a WritePull of its entry is dropped,
+and the write still waits for its missing GO or WritePull. A GO or a
+WritePull that follows a GO_WritePull is dropped while the write is still in
+its entry, and once the write has retired it names a free entry or a later
+request under the same CQID.
+
+H2D data is dropped and counted when its CQID names a tracker entry or a
+slot with no read outstanding.
 
 2.5 Snoops
 ----------
@@ -186,8 +247,8 @@ treated as invalidating.
 
 A snoop is answered from the state of its line in the cycle in which it is
 searched. Without a response credit, a snoop can wait in the snoop queue,
-and a GO, a WritePull or an allocation that arrives in the meantime changes
-its answer. The answers are given below.
+and a GO, a WritePull, a GO_WritePull or an allocation that arrives in
+the meantime changes its answer. The answers are given below.
 
 .. table:: Snoop responses
 
@@ -205,6 +266,38 @@ its answer. The answers are given below.
 
 A snoop that matches both a write entry and an owned page line answers
 RspIFwdM and also clears the owned bit.
+
+The table holds for both forms of answer to a write. A write entry answered
+by GO_WritePull goes from "before GO" directly to "after WritePull", and
+never has its GO without its WritePull. A snoop to its line that is searched
+before the GO_WritePull is applied is therefore answered RspIHitI, and one
+that is searched after it finds the entry retired or retiring and is
+answered RspIHitI as well.
+
+2.6 Release 1.0
+---------------
+
+Release 1.0 differs from release 1.1 in the two cases below, and in no
+other port, register or rule. The ``ID`` register reads 0x5DCB0001 in both
+releases.
+
+.. table:: Differences of release 1.0
+
+   ======================================  ===================================  ==========================
+   Case                                    Release 1.0                          Release 1.1
+   ======================================  ===================================  ==========================
+   ``h2d_rsp_opcode`` 2                    error, dropped and counted           GO_WritePull
+   GO or WritePull naming the entry held   accepted as if the request had left  dropped and counted
+   in the request head, whose request has  the pins
+   not left the pins
+   ======================================  ===================================  ==========================
+
+A host of release 1.0 therefore answers every write with a separate GO and
+WritePull and never sends opcode 2. In release 1.0 an entry counts as
+issued from the cycle in which it is loaded into the request head, so with
+the D2H request credits at zero a response that names it is accepted and
+the write can retire before its request is sent. The Sivash-DCB
+specification, section 13.5, gives the failing case.
 
 3 AXI4 slave
 ============
@@ -324,6 +417,7 @@ changes nothing.
    0x00C    ``WALK_CMD``      WO      0           bit 0: write 1 to start a walk of the page
    0x010    ``STATUS``        RO/W1C  0           bit 0 BUSY (RO), bit 1 DONE (write 1 to clear)
    0x014    ``ERROR_COUNT``   RO      0           bits 15 to 0: dropped responses and data,
+                                                  one for each message (section 2.4),
                                                   saturating at 0xFFFF
    0x018    ``IRQ_ENABLE``    RW      0           bit 0 DONE
    =======  ================  ======  ==========  ===================================================
@@ -393,6 +487,8 @@ the allocation of its tracker entry to its retire.
    snoop against each entry state               As in section 2.5.
    GO before WritePull, or after                The same result in both orders. The data leaves on the
                                                 WritePull, the retire waits for both.
+   GO_WritePull against GO and WritePull        The same result as a GO and a WritePull. The host never
+                                                mixes the two forms on one entry (section 2.4).
    walker against DMA write on one line         The later of the two is chained behind the youngest
                                                 entry of the line and is sent only after it retires. A
                                                 DMA write allocated to a line of the page clears its

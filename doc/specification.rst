@@ -16,6 +16,12 @@ are those of the Sivash-DCB implementation specification and are held in
 first area estimate or on the typical-only SRAM models, and are replaced by
 measured ones as the runs in ``runs/`` report them.
 
+This edition describes release 1.1, which is release 1.0 with ECO 1
+(section 15). ECO 1 adds the combined GO_WritePull response and changes
+only the tracker's response decode, so every section but those that name
+ECO 1 or release 1.0 holds for both releases. The cell counts and areas
+outside section 15 are those of release 1.0.
+
 1 Function
 ==========
 
@@ -26,8 +32,9 @@ write line is stored in the write buffer and sent as ItoMWr when all its
 strobes are set, as WOWrInv with byte enables when some are clear, and as
 DirtyEvict when ``axi_awuser[0]`` marks it as an eviction from the
 accelerator's cache. The host answers a write with a GO and a write pull in
-either order. The line leaves on the pull, and the write retires once both
-have arrived.
+either order, or with one GO_WritePull that carries both. The line leaves on
+the pull, and the write retires once both have arrived. Release 1.0 takes
+no GO_WritePull.
 
 The request tracker holds the writes and the walker's requests from
 allocation to retire, with its line address in a CAM. A read or write to a
@@ -51,6 +58,8 @@ sign-off configuration and the locked limits. The names are listed below.
    level and top module        ``sivash_dcb``
    sign-off configuration      ``signoff/sivash_dcb.toml``, which includes
                                ``signoff/sivash_dcb.limits.toml``
+   sign-off configuration of   ``signoff/sivash_dcb_eco1.toml``, which includes
+   ECO 1                       ``signoff/sivash_dcb_eco1.limits.toml``
    modes                       ``func`` (functional), ``shift`` (scan shift, with
                                all clock pins at 100 MHz)
    clocks (SDC names, ports)   ``clk_core``, ``clk_fab``, ``pclk``
@@ -254,15 +263,16 @@ in which the message is at the input pins.
 ----------------------------
 
 The first D2H data of a write pull leaves the pins at most 6 core cycles
-after the pull arrives, without contention. The cycles are used as follows.
+after the pull arrives, without contention. A GO_WritePull takes the same
+cycles as a WritePull. The cycles are used as follows.
 
 .. table:: Write pull to first D2H data
 
    =====  =========================  ============================================================
    Cycle  Stage                      Work
    =====  =========================  ============================================================
-   0      pin register               The WritePull is at the H2D response pins and is captured
-                                     at the end of the cycle.
+   0      pin register               The WritePull or GO_WritePull is at the H2D response pins
+                                     and is captured at the end of the cycle.
    1      entry and slot lookup      The CQID selects the entry, whose flops give the
                                      write-buffer slot, the byte-enable row and the state. The
                                      response credit is returned.
@@ -811,7 +821,9 @@ cycles for GO and write pull in the workload, and other runs vary the delay
 and the order of GO and pull. Its link model holds the credits of the D2H
 channels and closes the H2D data credit loop in a set number of cycles. The
 runs are chosen by ``+test=`` and are listed below. Sign-off allows at most
-twelve runs, which must finish within 40 seconds together.
+twelve runs, which must finish within 40 seconds together. The testbench of
+release 1.1 is this testbench with the patch of ECO 1, and section 15.5
+gives what it adds.
 
 .. table:: Testbench runs
 
@@ -856,7 +868,8 @@ twelve runs, which must finish within 40 seconds together.
 Each counterexample of the protocol models (section 13.3) is a directed
 case of the testbench, placed in the run named below. The host model of
 every run must keep the host rules of the Sivash-DCB integration notes,
-section 3.3, and match D2H data by its UQID.
+section 3.3, and match D2H data by its UQID. The snoop sweep of release 1.1
+is the one exception (section 15.5).
 
 .. table:: Directed cases from the protocol models
 
@@ -979,6 +992,7 @@ that the checks can fail. The results of the last run are given below.
 
 Each counterexample found while the models were written is a directed case
 of section 13.2, and the decision that it led to is given in section 14.
+The extension of both models for ECO 1 is given in section 15.5.
 
 13.4 Sign-off
 -------------
@@ -993,13 +1007,16 @@ shift simulation through each chain, a short four-state simulation in which
 no control output is unknown after reset, the hold-buffer area on the final
 netlist, and a check of the placed design against the floorplan and scan
 rules of sections 9 and 11. A target that is not met yet stands in
-``signoff/pending`` with its figure.
+``signoff/pending`` with its figure. Release 1.1 has a sign-off
+configuration of its own (section 15.4).
 
 13.5 Known weaknesses
 ---------------------
 
 The weaknesses below were found by the testbench, its mutants or by
-reasoning, and are kept as they are.
+reasoning. Two of them are weaknesses of release 1.0, which release 1.1
+answers as the paragraphs after the table give. The others are kept as
+they are.
 
 .. table:: Known weaknesses
 
@@ -1010,10 +1027,19 @@ reasoning, and are kept as they are.
                                                of the AXI ID's low four bits, so two IDs of one class wait
                                                for each other. Exact per-ID order would cost about 5,000
                                                cells.
-   no margin on the H2D response channel       The channel carries a GO and a WritePull for every write line,
-                                               so a host that holds one GO back (behind its own snoop, say)
-                                               loses a line of the write rate in the measuring window
-                                               (999.8). The bench's host delays such a snoop instead.
+   no margin on the H2D response channel       In release 1.0 the channel carries a GO and a WritePull for
+   (release 1.0)                               every write line, so a host that holds one GO back (behind its
+                                               own snoop, say) loses a line of the write rate in the
+                                               measuring window (999.8). The bench's host of release 1.0
+                                               delays such a snoop instead.
+   response to the entry in the request head   Release 1.0 marks an entry issued when it is loaded into the
+   (release 1.0)                               request head register, before its request leaves the pins.
+                                               With the D2H request credits at zero, a GO or a WritePull
+                                               naming that entry is accepted, the write retires and frees,
+                                               and the head later sends the request of whatever the entry
+                                               then holds. A reallocated entry's request can therefore go
+                                               out twice under one CQID. Release 1.1 drops such a response
+                                               (interface specification, sections 2.4 and 2.6).
    three unreachable mutants                   ``wr_buf`` free bit of slot 211 stuck at 1, a bit of
                                                ``fab_xing``'s write occupancy, and ``rd_buf``'s
                                                ``tail_known`` stuck at 1 survive and cannot be reached. A
@@ -1029,6 +1055,28 @@ reasoning, and are kept as they are.
                                                probes holds the pointer below 3 in every run of ``make
                                                sim``. Sign-off's bench leaves the probes out.
    ==========================================  ============================================================
+
+Release 1.1 gives the H2D response channel room for a held GO. The host
+answers writes with GO_WritePull, so the channel carries one message per
+write line and is half full. A GO that waits behind the host's own snoop is sent later
+as a message of its own, while the WritePull of that entry is sent on time
+(Sivash-DCB integration notes, section 3.3). The testbench of release 1.1
+holds this case to at least 1000 write lines per 1000 fabric cycles, with
+combined responses, snoops not deferred and one GO held inside the
+measuring window, started with no pull queued. The same case with the held
+response sent as one late GO_WritePull delays that line's pull as well. It
+is expected to fall below 1000 and is kept as a listed figure without a
+bound.
+
+The held-GO case reads 1000.0 write lines per 1000 fabric cycles and the
+late GO_WritePull case 999.8, in the ECO's sign-off bench run of the run
+record "ECO 1, 2026-12-25" in ``runs/``.
+
+Release 1.1 closes the gap on the entry in the request head. The accept
+terms of all three opcodes exclude the entry held in the request head
+(section 15.3), so a GO, a WritePull or a GO_WritePull naming it is dropped
+and counted once. Without this exclusion a GO_WritePull would have the same
+gap as a GO and a WritePull together.
 
 14 Decisions
 ============
@@ -1121,3 +1169,233 @@ model cycle by cycle.
    15   ``TRACKER_DEPTH`` stays at 72.                No depth from 68 to 96 comes near 50,000 cells, and 68
                                                       misses the DMA write rate of a page flip (section 6.1).
    ===  ============================================  ========================================================  ====
+
+15 ECO 1
+========
+
+Release 1.1 is release 1.0 with ECO 1, a functional ECO on the routed
+database of release 1.0. It lets the host answer a write with one combined
+GO_WritePull response in place of a GO and a WritePull, and it closes the
+gap of release 1.0 on a response to the entry in the request head
+(section 13.5).
+
+15.1 Reason
+-----------
+
+Each write line of release 1.0 takes two messages on the H2D response
+channel, a GO and a WritePull, and the channel carries one message per core
+cycle. At one write line per fabric cycle the channel is therefore full. The
+rule on a host's own unanswered snoop (Sivash-DCB integration notes,
+section 3.3) can make the host hold a GO back, and one held GO costs a line
+of the write rate in the measuring window (section 13.5). With one GO_WritePull
+for each write line the channel is half full.
+
+The write buffer still launches exactly one pull per fabric cycle at the
+full rate, so a pull that is late is never made up, and a held GO_WritePull
+would lose the line as before. A host whose GO must wait behind its own
+snoop therefore sends that entry's WritePull on time and only the GO late,
+as a message of its own, and answers every other write with GO_WritePull.
+The late GO then takes a free slot of the channel and displaces no pull.
+
+15.2 Change at the ports
+------------------------
+
+``h2d_rsp_opcode`` 2, an error in release 1.0, is GO_WritePull in release
+1.1, and a response that names an entry whose request has not left the
+pins is dropped for all three opcodes. No port, width, pin, credit,
+register or timing budget changes. The rules are given in the Sivash-DCB
+interface specification, sections 2.4 to 2.6.
+
+15.3 Design of the change
+-------------------------
+
+The RTL change is confined to the tracker's H2D response decode and its
+per-entry accept terms, with the opcode constant ``H2D_GO_WRITEPULL`` added
+to ``dcb_pkg``. The decode gives a third opcode term, ``response_combined``.
+A new term for each entry, ``response_open``, holds when the CQID names the
+entry, the entry is valid and issued, and it is not the entry held in the
+request head. It qualifies all three opcodes. A GO_WritePull selects a write
+entry that has neither its GO nor its pull (``combined_select``), and that
+term is ORed into both ``go_select`` and ``pull_select``. The entry
+therefore takes its GO and its pull in one cycle, or neither, and a walk
+entry never takes a GO_WritePull. ``walk_go`` and ``response_error`` are
+derived from the two select terms as before, so a dropped GO_WritePull is
+counted once.
+
+The head entry is excluded because an entry is marked issued when it is
+loaded into the request head register, before its request leaves the pins.
+While the D2H request credits are at zero the entry stays in the head, and
+a response that names it must be dropped (section 13.5).
+
+``pull_select`` also enables each entry's UQID clock gate (``u_uqid_gate``),
+which loads ``h2d_rsp_uqid`` into the entry's stored UQID. The change
+therefore ends at the enable pins of 72 instantiated clock gates as well as
+at registers. A gate-level change taken by register name alone would keep
+the enables of release 1.0, and a GO_WritePull that waits behind a staged
+pull would later be sent with the UQID of the entry's previous write.
+
+The pull staging, the retire, the free and wake logic, the snoop responder,
+the walker and every other unit are not changed. ``rtl/`` stays
+byte-equal to release 1.0, and the change is the patch
+``eco/eco1/rtl.patch``.
+
+15.4 Method
+-----------
+
+The frozen RTL and flow scripts of release 1.0 stay as they are, so make
+rebuilds the routed database of release 1.0 from them. The RTL and
+testbench changes of ECO 1 are patches in ``eco/eco1/``, which make applies
+to a copy of the released sources in the build folder.
+
+The ECO is a script on the rebuilt routed database of release 1.0. The
+patched copy is synthesized with the settings of release 1.0, and an
+equivalence run between the routed netlist of release 1.0 and the
+resynthesized patched netlist lists every changed endpoint: registers,
+enable pins of instantiated clock gates and macro pins. The changed logic
+at each endpoint is applied to the routed netlist by a script that finds
+its cells and nets by query. The clock tree is not changed. The ECO ends
+with a database, DEF, GDS, netlist and parasitics of its own, from which
+the hand-off views of release 1.1 are built.
+
+Release 1.1 is signed off by its own configuration,
+``signoff/sivash_dcb_eco1.toml``, which includes
+``signoff/sivash_dcb_eco1.limits.toml`` with the same limits as release
+1.0. Its frozen table starts from the DEF of release 1.0 and keeps the
+ports, the pins, the pin order, the outline and the clock tree. Its
+equivalence checks compare the ECO'd netlist with the patched RTL and with
+its resynthesized netlist. Its own goals are the two figures of the held
+response in section 13.5. ``make signoff`` rebuilds both blocks from a
+clean checkout and runs both configurations.
+
+15.5 Protocol models and testbench
+----------------------------------
+
+Before the RTL patch, the message model gains GO_WritePull, mixed with
+separate GO and WritePull responses on other entries, and is checked for
+ownership, data, order and deadlock at its smallest colliding size. The
+pipeline model gains it where the tracker reads and writes an entry's GO
+and pull bits in one cycle. Each counterexample becomes a directed case of
+the testbench.
+
+Both protocol models of release 1.0 are patched for ECO 1 and run by
+``make eco1-model`` on the patched copy, at the sizes of release 1.0 and on
+four threads. In the message model the host answers each write either with
+one GO_WritePull or with a separate GO and WritePull in either order, so the
+two forms meet on the two entries, and the GO rules of the host (Sivash-DCB
+integration notes, section 3.3) hold for GO_WritePull as well. The bridge
+takes a GO_WritePull whole or drops it. The runs reach a WritePull sent on
+time while the GO of its entry waits behind the host's own snoop, and a
+snoop searched while a GO_WritePull for its line is still on the way. In the
+pipeline model a GO_WritePull sets the GO and pull bits of its entry in one
+cycle and enters the pull path as a WritePull does. The retire, the pull
+staging and the wake logic are those of release 1.0. The host may also send
+a stray response that names the entry in the request head, or a
+GO_WritePull that its entry cannot take. The model checks that no request
+leaves the pins for a free entry or twice, that no write line is pulled
+twice, and that each staged pull leaves with the UQID of its own write.
+
+Neither model found an error with the accept terms of ECO 1. The pipeline
+model reaches exactly the 1,339,059 states of release 1.0, so a GO_WritePull
+leads the tracker into no state that a separate GO and WritePull do not
+reach, and only its transitions are new. Without the exclusion of the head
+entry, a GO naming a walk request held in the request head by zero request
+credits frees the entry, and the head then sends the request of a free
+CQID. A GO_WritePull naming a write in the head retires and frees it the
+same way. With the GO rules of the host on its own snoop or on an open write
+left out for GO_WritePull alone, the message model found no error either, so
+at this size the bridge does not rely on them for the combined form. They
+are kept, so that the host follows one set of GO rules for both forms.
+Because a GO_WritePull for an entry that already has its WritePull is
+dropped, a host that holds a GO behind its own snoop must send it as a plain
+GO. Sent as a GO_WritePull, it is dropped and the write waits for its GO for
+ever.
+
+The runs are given below. Each variant turns on one fault and passes only
+when its run stops on the check named.
+
+.. table:: Model runs of ECO 1
+
+   ===================  ==============================================  ===============================================
+   Run                  Fault turned on                                 Result
+   ===================  ==============================================  ===============================================
+   messages             none                                            no error, 5,777,900 states in 136 s
+   pipeline             none                                            no error, 1,339,059 states in 105 s
+   combined_go_only     the bridge takes a GO_WritePull as a GO alone   stops on a deadlock
+   host_late_combined   the host sends the GO that follows an entry's   stops on "no message dropped"
+                        WritePull as a GO_WritePull
+   head_not_excluded    a response naming the entry in the request      stops on "request sent for a free entry or sent
+                        head is taken                                   twice"
+   combined_after_pull  a GO_WritePull is taken by an entry that has    stops on "write line pulled twice"
+                        its WritePull
+   uqid_old_enable      the UQID register of an entry keeps the enable  stops on "pull sent with the UQID of another
+                        of release 1.0                                  write"
+   ===================  ==============================================  ===============================================
+
+The models leave out the rate of the pull path, so the line that a held
+GO_WritePull costs is measured by the testbench alone. With two entries a
+GO_WritePull cannot wait behind a staged pull, which needs three. The model
+reaches the nearest case, a GO_WritePull that waits behind a pull held in
+the pull command register and is then staged. A stray response is limited to
+the two kinds above, and the UQID left in an entry by its previous write is
+taken as undefined. The message model has no request head, so the
+exclusion of the head entry is checked in the pipeline model only.
+
+The testbench of release 1.1 is the testbench of section 13.2 with the
+patch of ECO 1, and it keeps within sign-off's limits of twelve runs and
+40 seconds. Its host model answers a random share of the writes with
+GO_WritePull in the random and workload runs, and every write in one run.
+Every run and directed case of section 13.2 is run on the patched copy as
+well. The cases that ECO 1 adds are given below.
+
+.. table:: Cases added by ECO 1
+
+   ===================================================  ===========================================================
+   Case                                                 Passes when
+   ===================================================  ===========================================================
+   Combined responses, snoops not deferred, and one     at least 1000 write lines per 1000 fabric cycles
+   GO held behind the host's own snoop inside the
+   measuring window with its WritePull on time,
+   started with no pull queued.
+   The same case with the held response sent as one     the figure is printed, and it is kept without a bound
+   late GO_WritePull.
+   A GO_WritePull behind a staged pull, on an entry     the D2H data carries the UQID of the GO_WritePull
+   whose previous write had a different UQID.
+   With the D2H request credits at zero, a GO, a        each is dropped and counted once, with no change to any
+   WritePull and a GO_WritePull naming the entry in     entry
+   the request head.
+   Every case of the dropped responses table of the     each is counted once in ``ERROR_COUNT``, with no change to
+   interface specification, section 2.4.                any entry
+   A snoop to the written line, searched in each cycle  the response follows the snoop table of the interface
+   from two before to two after the GO_WritePull is     specification, section 2.5
+   applied.
+   With the D2H request credits at zero, a GO naming a  the GO is dropped and counted once, and every line of the
+   walk entry held in the request head.                 walk is then requested once
+   A GO_WritePull for a write whose WritePull waits in  the GO_WritePull is dropped and counted once, and the write
+   the pull register.                                   waits for a separate GO
+   Two chained writes to one line and a read of it,     both writes complete in order and the read returns the
+   every write answered with GO_WritePull.              second write merged over the first
+   ===================================================  ===========================================================
+
+The last three cases are the counterexamples of the protocol models, and
+each fails on the RTL fault that its model variant turns on.
+
+The snoop sweep alone sets aside the host rule on a host's own unanswered
+snoop, since with that rule kept a snoop reaches the pins no later than six
+cycles before the GO_WritePull. No walk runs during the sweep, and the
+answers of the snoop table hold in every cycle whatever the host does.
+
+On the patched copy the testbench gives 1000.0 write and 1000.0 read lines
+per 1000 fabric cycles, 6 cycles from pull to data and 5 from snoop to
+response, as release 1.0 does, with the twelve runs taking 32.7 s. Line
+coverage is 100% and branch coverage 99.8%, and 28 of 30 mutants and 19 of
+20 control mutants are caught. The three survivors are those of section
+13.5, and none of the mutants drawn falls in the lines that ECO 1 changes.
+These figures are those of the ECO's sign-off bench run in the run record
+"ECO 1, 2026-12-25".
+
+15.6 Results
+------------
+
+The cells that ECO 1 adds and removes and the timing of the block before
+and after it are measured on the routed databases of release 1.0 and
+release 1.1.
