@@ -51,7 +51,6 @@ eco1-sim eco1-sim-four-state eco1-trace-check: eco1-%: $(ECO1_BUILD)/design.json
 # The ECO's views and own checks run the release's rules on the ECO's build
 # folder. Its layout files are made by the rules above, so the inner make
 # takes them as they are.
-ECO1_FLOW    := $(ECO1_BUILD)/flow
 ECO1_DB      := $(ECO1_FLOW)/10_final.odb
 ECO1_LAYOUT  := $(ECO1_DB) $(ECO1_FLOW)/final.def $(ECO1_FLOW)/final.v $(ECO1_FLOW)/final.spef \
                 $(ECO1_FLOW)/final.gds $(ECO1_FLOW)/1_synth.v

@@ -1,0 +1,315 @@
+# ----------------------------------------------------------------------------
+# 11_edit.tcl
+# ECO 1 edits, placement, global route and repair
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+
+set ::clock_tree_built 1
+set_thread_count $thread_count
+read_timing_libraries $corners
+read_db $::env(ECO_START_DB)
+read_constraints
+source $::env(ECO_HOOKS)
+
+# ============================================================================
+# Start state
+# ============================================================================
+# Each signal net's pins with their cells, masters and places, so that every
+# net whose pins change or move is found again for the router
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                    [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set start_pins [dict create]
+foreach net [signal_nets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
+
+# Start cells and masters. Only new and resized cells may move.
+set start_masters [dict create]
+set start_places  [dict create]
+foreach inst [[block] getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+  dict set start_places  [$inst getName] [$inst getLocation]
+}
+
+proc changed_nets {} {
+  set nets {}
+  foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [net_pins $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# ============================================================================
+# Legal placement of new and resized cells
+# ============================================================================
+# The payload SRAM's grid island (the macro and its grid halo) takes no ECO
+# cell, because its own drop sets the block's figure.
+set island_master $payload_master
+
+proc island_boxes {} {
+  set boxes {}
+  lassign $::macro_grid_halo left bottom right top
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::island_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - [dbu $left]}] [expr {[$box yMin] - [dbu $bottom]}] \
+                     [expr {[$box xMax] + [dbu $right]}] [expr {[$box yMax] + [dbu $top]}]]
+  }
+  return $boxes
+}
+
+# New and resized cells keep a few free sites on each side, as the edits
+# gather them in a few places and the router needs room for their pins.
+set eco_padding 2
+
+proc legalize_changed {} {
+  set blockages {}
+  foreach box [island_boxes] {
+    lappend blockages [odb::dbBlockage_create [block] {*}$box]
+  }
+  set locked {}
+  set moving {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_masters $name]
+        && [dict get $::start_masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend moving [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $moving] -left $::eco_padding -right $::eco_padding
+  detailed_placement
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+# Fill is placed again once routing is done.
+remove_fillers
+
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+# Instance names with brackets are kept escaped in the database when they
+# came from a generate block of arrays, and plain otherwise.
+proc find_instance {name} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+source $::env(ECO_PATCH)
+
+foreach name [lsort -unique $eco_nets] {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# New cells start at the middle of the cells that they connect, loads first,
+# and are then legalized into the nearest free sites.
+proc place_beside_neighbours {inst} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      set box [$neighbour getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+foreach round {1 2} {
+  foreach inst $eco_instances {
+    place_beside_neighbours $inst
+  }
+}
+legalize_changed
+
+foreach net [changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/11_edit_congestion.rpt
+write_db $build_dir/11_edit_placed.odb
+
+# ============================================================================
+# Repair on the touched paths
+# ============================================================================
+# Every path of release 1.0 has positive slack at global route, so only the
+# paths through the edits fail. Slew and load margins are as in the flow's
+# routing stage. Hold is mended below the tree stage's margin, and ends above
+# it are left alone.
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/11_edit_before_setup.rpt
+report_checks -path_delay min -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/11_edit_before_hold.rpt
+
+# Repair may change only the new cells, the drivers of nets whose pins
+# changed, and those nets. Every other cell and net is held, and registers,
+# clock gates and macros stay as they are.
+set held       {}
+set free_nets  [dict create]
+set free_cells [dict create]
+foreach net [changed_nets] {
+  dict set free_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set free_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst $eco_instances {
+  dict set free_cells [$inst getName] 1
+}
+foreach inst [[block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    continue
+  }
+  if {[dict exists $free_cells [$inst getName]] && ![[$inst getMaster] isSequential]
+      && ![is_macro $inst]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+foreach net [signal_nets] {
+  if {![$net isDoNotTouch] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+global_route -start_incremental
+unset_case_analysis [get_ports $case_ports]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+set_case_analysis 0 [get_ports $case_ports]
+repair_timing -setup -setup_margin $setup_margin {*}[eco_setup_repair_options]
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports $case_ports]
+repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_repair_options]
+set_case_analysis 0 [get_ports $case_ports]
+set_dont_use $hold_cells
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+legalize_changed
+
+foreach net [changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/11_edit_congestion.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Checks
+# ============================================================================
+check_placement -report_file_name $report_dir/11_edit_placement.rpt
+
+set islands      [island_boxes]
+set island_cells {}
+foreach inst [[block] getInsts] {
+  if {[dict exists $start_masters [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach island $islands {
+    lassign $island left bottom right top
+    if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+      lappend island_cells [$inst getName]
+    }
+  }
+}
+
+set moved 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_places $name] && [dict get $start_places $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+
+report_checks -path_delay max -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/11_edit_setup.rpt
+report_checks -path_delay min -group_path_count $path_report_count \
+  -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/11_edit_hold.rpt
+stage_report 11_edit
+corner_report 11_edit
+set file [open $report_dir/11_edit.txt a]
+foreach line [list \
+    [format "%-30s %d" eco_cells        [llength $eco_instances]] \
+    [format "%-30s %d" changed_nets     [llength [changed_nets]]] \
+    [format "%-30s %d" start_cells_moved $moved] \
+    [format "%-30s %d" island_cells     [llength $island_cells]]] {
+  puts $line
+  puts $file $line
+}
+close $file
+
+save_stage 11_edit
+
+if {[llength $island_cells] > 0} {
+  error "ECO cells on the payload SRAM's grid island: [lrange $island_cells 0 9]"
+}
