@@ -1386,7 +1386,7 @@ answers of the snoop table hold in every cycle whatever the host does.
 
 On the patched copy the testbench gives 1000.0 write and 1000.0 read lines
 per 1000 fabric cycles, 6 cycles from pull to data and 5 from snoop to
-response, as release 1.0 does, with the twelve runs taking 32.7 s. Line
+response, as release 1.0 does, with the twelve runs taking 31.3 s. Line
 coverage is 100% and branch coverage 99.8%, and 28 of 30 mutants and 19 of
 20 control mutants are caught. The three survivors are those of section
 13.5, and none of the mutants drawn falls in the lines that ECO 1 changes.
@@ -1396,6 +1396,40 @@ These figures are those of the ECO's sign-off bench run in the run record
 15.6 Results
 ------------
 
-The cells that ECO 1 adds and removes and the timing of the block before
-and after it are measured on the routed databases of release 1.0 and
-release 1.1.
+The figures below come from the ECO's layout in the run record "ECO 1,
+2026-12-25" in ``runs/``, on which the sign-off command ran the frozen,
+placement, routing, equiv, rtl, slack and electrical checks. No whole
+sign-off run of the ECO configuration has been made, so release 1.1 is
+not signed off.
+
+The equivalence run between the routed netlist of release 1.0 and the
+resynthesized patched RTL lists 510 changed endpoints, all in the tracker:
+the GO, pulled and pull-pending flops and the UQID clock-gate enables of
+the 72 entries, the 64 ``row_busy``, ``row_owned`` and ``pull_be`` flops
+each, the pull command's UQID, slot and number, ``pull_valid``,
+``response_error`` and ``walk_free_valid``. The byte-enable rows change
+because a row is released on the pull load, whose fast path depends on the
+accept terms. The edits keep the old logic of 430 endpoints by replacing
+149 nets, and give the other 80 a copy of their resynthesized logic, with
+every cut point proved. The layout results are given below.
+
+.. table:: Release 1.0 and the ECO's layout
+
+   ================================  ==============================  ==============================
+   Figure                            Release 1.0                     ECO 1
+   ================================  ==============================  ==============================
+   placed cells                      106,186                         107,514
+   cells added, removed              none                            1,804, 476
+   cells resized, moved              none                            487, 492
+   nets rerouted                     none                            5,799
+   router faults                     0                               0
+   setup slack, func at SS           +45.9 ps                        -13.5 ps (19 endpoints)
+   hold slack at FF                  +3.5 ps                         +3.5 ps
+   ================================  ==============================  ==============================
+
+The setup misses all end at ``row_busy`` or ``row_owned`` registers among
+the 80 endpoints with copied logic, which are clocked about 55 ps earlier
+than their launch registers. The ECO's repair may change only the new
+cells and the drivers of changed nets, and the miss stands open. The 492
+moved cells are start cells that repair resized, none of them in the clock
+tree.

@@ -74,6 +74,11 @@ signoff-eco1-run: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json eco1-views
 eco1-views-power: signoff-eco1-run
 	$(ECO1_INNER) views-power-only VIEWS_BUILD=$(ECO1_BUILD)/views SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT)
 
+# Layout picture of the ECO'd block for its run record
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LAYOUT)
+	$(ECO1_INNER) layout_picture LAYOUT_PICTURE=runs/eco1/layout.png
+
 # The ECO alone, and with release 1.0 in make signoff
 signoff-eco1: signoff-eco1-run eco1-own-checks eco1-views-power
 signoff: signoff-eco1
