@@ -67,7 +67,10 @@ section 13.5.
 ========
 
 The ECO's layout was built by the steps of ``make eco1-layout`` in a build
-folder of its own, with the scripts of commit fdeccc9.
+folder of its own, with the scripts of commit fdeccc9. ``make eco1-layout``
+at that commit, run again in an empty ECO build folder, wrote the same
+edits, DEF and routed netlist byte for byte in 26 minutes 23 s, of which
+the edit generator took about 17.
 
 4.1 Changed endpoints
 ---------------------

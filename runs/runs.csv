@@ -24,3 +24,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,01:19,058ea89,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 698 s (place 98 s, equivalence 50 s, early sign-off 412 s, floorplan 8 s, probes 14 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 115 s; bench, coverage and mutants of release 1.0 beside them)"
 2026-12-25,01:16,fdeccc9,development (ECO 1),eco 13_final,-13.5,-96.4,3.5,,0,107514,18490.2,56.8,2026-12-25_eco1.rst,"ECO 1 on the routed database of release 1.0: 510 changed endpoints; frozen, placement, routing, equiv and rtl pass; setup misses on 19 row_busy and row_owned endpoints; no whole sign-off run"
 2026-12-25,02:04,058ea89,signoff --only (ECO 1 bench),bench,,,,,,,,,2026-12-25_eco1.rst,"lock, design, bench, coverage and mutants pass on the patched copy; held GO 1000.0 and late GO_WritePull 999.8 lines per 1000 fabric cycles; 12 runs in 31.3 s"
+2026-12-25,02:24,845378a,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 734 s (place 108 s, equivalence 47 s, early sign-off 434 s, floorplan 7 s, probes 18 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 118 s)"
