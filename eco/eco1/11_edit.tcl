@@ -84,9 +84,12 @@ proc island_boxes {} {
   return $boxes
 }
 
-# New and resized cells keep a few free sites on each side, as the edits
-# gather them in a few places and the router needs room for their pins.
+# New cells keep a few free sites on each side when first legalized, as the
+# edits gather them in a few places and the router needs room for their pins.
+# Resized cells of the start and cells legalized before get no padding, so
+# that each stays where it stands if its new size fits there.
 set eco_padding 2
+set legalized [dict create]
 
 proc legalize_changed {} {
   set blockages {}
@@ -94,25 +97,35 @@ proc legalize_changed {} {
     lappend blockages [odb::dbBlockage_create [block] {*}$box]
   }
   set locked {}
-  set moving {}
+  set padded {}
   foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_masters $name]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $::start_masters $name]
         && [dict get $::start_masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend moving [$inst getName]
+    } elseif {![dict exists $::start_masters $name] && ![dict exists $::legalized $name]} {
+      lappend padded $name
     }
   }
-  set_placement_padding -instances [get_cells $moving] -left $::eco_padding -right $::eco_padding
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left $::eco_padding -right $::eco_padding
+  }
   detailed_placement
-  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+  if {[llength $padded] > 0} {
+    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
+  }
+  foreach name $padded {
+    dict set ::legalized $name 1
   }
 }
 
@@ -204,19 +217,14 @@ report_checks -path_delay max -group_path_count $path_report_count \
 report_checks -path_delay min -group_path_count $path_report_count \
   -fields {fanout capacitance slew input_pin net} -digits 1 > $report_dir/11_edit_before_hold.rpt
 
-# Repair may change only the new cells, the drivers of nets whose pins
-# changed, and those nets. Every other cell and net is held, and registers,
-# clock gates and macros stay as they are.
+# Repair may change only the new cells and the nets whose pins changed, on
+# which it may add buffers. Every cell of the start and every other net is
+# held, so no start cell is resized.
 set held       {}
 set free_nets  [dict create]
 set free_cells [dict create]
 foreach net [changed_nets] {
   dict set free_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      dict set free_cells [[$iterm getInst] getName] 1
-    }
-  }
 }
 foreach inst $eco_instances {
   dict set free_cells [$inst getName] 1
@@ -239,29 +247,67 @@ foreach net [signal_nets] {
   }
 }
 
+# Each round repairs on the global routes of the last, then legalizes the
+# changed cells and routes their nets again, since legalizing moves them.
+# Rounds end when setup is met on the global routes, or after the third.
+proc reroute_changed {} {
+  foreach net [changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::report_dir/11_edit_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
+# Repair places its buffers by shifting the cells beside them, held ones
+# too, so the start cells are locked in place while it runs.
+proc with_start_locked {script} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_masters [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  uplevel 1 $script
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set repair_rounds 3
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  global_route -start_incremental
+  with_start_locked {
+    unset_case_analysis [get_ports $case_ports]
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    set_case_analysis 0 [get_ports $case_ports]
+    repair_timing -setup -setup_margin $setup_margin {*}[eco_setup_repair_options]
+  }
+  legalize_changed
+  reroute_changed
+  set round_slack [worst_slack -max]
+  puts [format "repair round %d: worst setup slack %.1f ps" $round $round_slack]
+  if {$round_slack >= 0} {
+    break
+  }
+}
+
 global_route -start_incremental
-unset_case_analysis [get_ports $case_ports]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-set_case_analysis 0 [get_ports $case_ports]
-repair_timing -setup -setup_margin $setup_margin {*}[eco_setup_repair_options]
-unset_dont_use $hold_cells
-unset_case_analysis [get_ports $case_ports]
-repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_repair_options]
-set_case_analysis 0 [get_ports $case_ports]
-set_dont_use $hold_cells
+with_start_locked {
+  unset_dont_use $hold_cells
+  unset_case_analysis [get_ports $case_ports]
+  repair_timing -hold -hold_margin $hold_margin {*}[eco_hold_repair_options]
+  set_case_analysis 0 [get_ports $case_ports]
+  set_dont_use $hold_cells
+}
+legalize_changed
+reroute_changed
 
 foreach object $held {
   $object setDoNotTouch 0
 }
-legalize_changed
-
-foreach net [changed_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/11_edit_congestion.rpt
-estimate_parasitics -global_routing
 
 # ============================================================================
 # Checks
