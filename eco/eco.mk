@@ -63,9 +63,11 @@ ECO1_SIGNOFF_OUT ?= $(BUILD)/signoff-eco1
 eco1-views: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json
 	$(ECO1_INNER) views VIEWS_BUILD=$(ECO1_BUILD)/views
 
+# The own checks take the copy's own design.json, whose paths are relative
+# to its folder, as those of the project's design.json are.
 eco1-own-checks: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json
 	$(ECO1_INNER) own-checks OWN_CHECKS_DIR=$(ECO1_BUILD)/own-checks \
-	  CHECK_DESIGN=$(ECO1_BUILD)/design.json START_DB=$(FLOW_BUILD)/4_pdn.odb
+	  CHECK_DESIGN=$(ECO1_SRC)/design.json START_DB=$(FLOW_BUILD)/4_pdn.odb
 
 signoff-eco1-run: $(ECO1_LAYOUT) $(ECO1_BUILD)/design.json eco1-views
 	signoff run signoff/sivash_dcb_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_OUT) \
