@@ -25,3 +25,6 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,01:16,fdeccc9,development (ECO 1),eco 13_final,-13.5,-96.4,3.5,,0,107514,18490.2,56.8,2026-12-25_eco1.rst,"ECO 1 on the routed database of release 1.0: 510 changed endpoints; frozen, placement, routing, equiv and rtl pass; setup misses on 19 row_busy and row_owned endpoints; no whole sign-off run"
 2026-12-25,02:04,058ea89,signoff --only (ECO 1 bench),bench,,,,,,,,,2026-12-25_eco1.rst,"lock, design, bench, coverage and mutants pass on the patched copy; held GO 1000.0 and late GO_WritePull 999.8 lines per 1000 fabric cycles; 12 runs in 31.3 s"
 2026-12-25,02:24,845378a,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 734 s (place 108 s, equivalence 47 s, early sign-off 434 s, floorplan 7 s, probes 18 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 118 s)"
+2026-12-25,03:27,b5b3e42,development (ECO 1),eco 13_final,21.4,0.0,3.9,,0,107763,18503.2,56.8,2026-12-25_eco1.rst,"second ECO layout, repair in rounds with start cells held and locked: 0 start cells moved, 0 resized; router 0; figures from the router's final stage report"
+2026-12-25,05:51,3b63b38,make signoff-eco1-run (ECO 1),signoff (PASS),37.3,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_eco1.rst,"whole sign-off of signoff/sivash_dcb_eco1.toml with --record, not a release run and not from a clean checkout: SIGNOFF PASS, 30 passed; frozen 2048 added, 471 removed, 0 resized, 0 moved, 5104 nets rerouted; 135 min; memory in use at most 29.3 GB"
+2026-12-25,04:19,3fad680,make eco1-own-checks (ECO 1),own checks,,,,,,107763,,,2026-12-25_eco1.rst,"7 of 7 own checks pass on the second ECO layout"
