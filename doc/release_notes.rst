@@ -8,9 +8,11 @@ Release 1.1
 Release 1.1 will be release 1.0 with ECO 1, the combined GO_WritePull
 response (the Sivash-DCB specification, section 15). It has not been
 released. Its RTL and bench patches, protocol models and layout script
-are in ``eco/``, and the run record "ECO 1, 2026-12-25" in ``runs/`` gives
-its first figures. Its layout misses setup at SS by 13.5 ps, and no whole
-sign-off run of its configuration has been made.
+are in ``eco/``, and its functional timing models in ``views/eco1/``. The
+whole sign-off run of its configuration at commit 3b63b38 ended in SIGNOFF
+PASS with every check run (the run record "ECO 1, 2026-12-25", section 5),
+but it was neither a release run nor from a clean checkout. The release
+run of both releases from a clean checkout has not been made.
 
 Release 1.0
 ===========

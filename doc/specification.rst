@@ -1257,6 +1257,18 @@ its cells and nets by query. The clock tree is not changed. The ECO ends
 with a database, DEF, GDS, netlist and parasitics of its own, from which
 the hand-off views of release 1.1 are built.
 
+The new cells start at the middle of the cells they connect and are
+legalized into free sites with every start cell locked, none on the
+payload SRAM's grid island. Timing and hold are then repaired on the
+touched paths only: repair may resize the new cells and buffer the nets
+whose pins changed, and every start cell and every other net is held. The
+repair runs in rounds of repair, legalization and global routing of the
+changed nets, each round on the routes of the last, until setup is met on
+the global routes or three rounds have run. The start cells stay locked
+in place while repair runs, as its buffer placement would otherwise shift
+them. Only the changed nets are then routed in detail, and fill is placed
+again.
+
 Release 1.1 is signed off by its own configuration,
 ``signoff/sivash_dcb_eco1.toml``, which includes
 ``signoff/sivash_dcb_eco1.limits.toml`` with the same limits as release
@@ -1396,11 +1408,11 @@ These figures are those of the ECO's sign-off bench run in the run record
 15.6 Results
 ------------
 
-The figures below come from the ECO's layout in the run record "ECO 1,
-2026-12-25" in ``runs/``, on which the sign-off command ran the frozen,
-placement, routing, equiv, rtl, slack and electrical checks. No whole
-sign-off run of the ECO configuration has been made, so release 1.1 is
-not signed off.
+The figures below come from the whole sign-off run of the ECO
+configuration at commit 3b63b38, on the ECO's second layout, in the run
+record "ECO 1, 2026-12-25" in ``runs/``, section 5. That run ended in
+SIGNOFF PASS with every check run, but it was neither a release run nor
+from a clean checkout, so release 1.1 is not released yet.
 
 The equivalence run between the routed netlist of release 1.0 and the
 resynthesized patched RTL lists 510 changed endpoints, all in the tracker:
@@ -1413,23 +1425,26 @@ accept terms. The edits keep the old logic of 430 endpoints by replacing
 149 nets, and give the other 80 a copy of their resynthesized logic, with
 every cut point proved. The layout results are given below.
 
-.. table:: Release 1.0 and the ECO's layout
+.. table:: Release 1.0 and the ECO'd block
 
    ================================  ==============================  ==============================
    Figure                            Release 1.0                     ECO 1
    ================================  ==============================  ==============================
-   placed cells                      106,186                         107,514
-   cells added, removed              none                            1,804, 476
-   cells resized, moved              none                            487, 492
-   nets rerouted                     none                            5,799
+   placed cells                      106,186                         107,763
+   cells added, removed              none                            2,048, 471
+   cells resized, moved              none                            0, 0
+   nets rerouted                     none                            5,104
    router faults                     0                               0
-   setup slack, func at SS           +45.9 ps                        -13.5 ps (19 endpoints)
-   hold slack at FF                  +3.5 ps                         +3.5 ps
+   setup slack, func at SS           +45.9 ps                        +37.3 ps
+   hold slack at FF                  +3.5 ps                         +3.5 ps, the same path
+   static IR drop, VDD and VSS       2.29%, 1.49%                    2.29%, 1.49%
+   power on the workload at SS       73.5 mW                         74.2 mW
    ================================  ==============================  ==============================
 
-The setup misses all end at ``row_busy`` or ``row_owned`` registers among
-the 80 endpoints with copied logic, which are clocked about 55 ps earlier
-than their launch registers. The ECO's repair may change only the new
-cells and the drivers of changed nets, and the miss stands open. The 492
-moved cells are start cells that repair resized, none of them in the clock
-tree.
+The first layout missed setup at SS by 13.5 ps on byte-enable row
+registers, because legalization after repair moved the repaired cells and
+the repair never saw the moves. Repair in rounds on the routes of the last
+round, with the start cells held and locked (section 15.4), met setup with
+no start cell moved. The worst setup path of the ECO'd block has no new
+cell, but one of its nets is tapped by the edits and its driver, a start
+cell, may not be resized.
