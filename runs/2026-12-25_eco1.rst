@@ -353,7 +353,20 @@ them; which nets raised it was not looked into.
 The picture shows the second layout (``make eco1-picture`` on
 ``build/eco1``).
 
-5.5 Memory
+5.5 Rebuild from a clean clone
+------------------------------
+
+A clean clone of commit 4551c3c, with ``build/`` linked to a new, empty
+folder under ``/var/cache``, ran ``make eco1-layout eco1-views`` from 06:01
+to 06:37 (35 minutes 50 s): release 1.0's flow to GDS, the resynthesis,
+the equivalence run, the edit generator, the three layout steps and the
+ECO's views. Its release 1.0 ``final.def`` is byte-equal to that of
+release 1.0's release run, and its ECO ``final.def`` and ``final.v`` are
+byte-equal to those that the whole sign-off run of section 5.3 signed off.
+Its LEF and its three functional Liberty models are byte-equal to the
+committed ``views/sivash_dcb.lef`` and ``views/eco1/``.
+
+5.6 Memory
 ----------
 
 A sampler of the machine's memory in use every 20 s ran beside the whole
@@ -361,9 +374,17 @@ run and the own checks. The sign-off command's own process held about
 10.7 GB from its first minutes to the end (11.0 GB at most). Memory in use
 peaked at 29.3 GB at 03:49, while the early checks ran six at a time with
 the own checks beside them, was mostly 14 to 23 GB in the first hour, and
-16 GB in the last hour, when only the timing audits ran. Two such runs
-side by side would need about 45 GB if their early peaks met the other's
-first hour, of 47 GB.
+16 GB in the last hour, when only the timing audits ran.
+
+To measure two runs side by side, the early checks of both configurations
+(size, placement, structure, grid, design, crossings, equiv, rtl,
+parasitics, electrical, slack, corners and lvs, and frozen for the ECO)
+were then run at the same moment with ``--only`` and ``-j 4`` each, on
+the same builds, from 06:40 to 06:57. Both passed. Memory in use peaked at
+38.3 GB of 47 GB at 06:48, with the simulation, coverage, mutant, DRC and
+timing-audit checks of a whole run not among them. Whole runs side by side
+therefore need their starts kept apart, as ``make signoff`` does by
+building the ECO's layout first (about 30 minutes), or fewer jobs each.
 
 6 Not run
 =========

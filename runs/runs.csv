@@ -28,3 +28,5 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,03:27,b5b3e42,development (ECO 1),eco 13_final,21.4,0.0,3.9,,0,107763,18503.2,56.8,2026-12-25_eco1.rst,"second ECO layout, repair in rounds with start cells held and locked: 0 start cells moved, 0 resized; router 0; figures from the router's final stage report"
 2026-12-25,05:51,3b63b38,make signoff-eco1-run (ECO 1),signoff (PASS),37.3,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_eco1.rst,"whole sign-off of signoff/sivash_dcb_eco1.toml with --record, not a release run and not from a clean checkout: SIGNOFF PASS, 30 passed; frozen 2048 added, 471 removed, 0 resized, 0 moved, 5104 nets rerouted; 135 min; memory in use at most 29.3 GB"
 2026-12-25,04:19,3fad680,make eco1-own-checks (ECO 1),own checks,,,,,,107763,,,2026-12-25_eco1.rst,"7 of 7 own checks pass on the second ECO layout"
+2026-12-25,06:37,4551c3c,make eco1-layout eco1-views (clean clone),eco views,,,,,0,107763,,,2026-12-25_eco1.rst,"clean clone with an empty build folder, 35 min 50 s: release 1.0 DEF byte-equal to its release run; ECO DEF and netlist byte-equal to those of the whole ECO sign-off run; LEF and the ECO's three functional Liberty models byte-equal to the committed ones"
+2026-12-25,06:57,4551c3c,signoff --only (both configurations side by side),signoff (early checks),,,,,,,,,2026-12-25_eco1.rst,"memory probe: the early checks of both configurations at once with -j 4 each passed (13 and 14 checks); memory in use at most 38.3 GB of 47 GB"
