@@ -30,3 +30,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,04:19,3fad680,make eco1-own-checks (ECO 1),own checks,,,,,,107763,,,2026-12-25_eco1.rst,"7 of 7 own checks pass on the second ECO layout"
 2026-12-25,06:37,4551c3c,make eco1-layout eco1-views (clean clone),eco views,,,,,0,107763,,,2026-12-25_eco1.rst,"clean clone with an empty build folder, 35 min 50 s: release 1.0 DEF byte-equal to its release run; ECO DEF and netlist byte-equal to those of the whole ECO sign-off run; LEF and the ECO's three functional Liberty models byte-equal to the committed ones"
 2026-12-25,06:57,4551c3c,signoff --only (both configurations side by side),signoff (early checks),,,,,,,,,2026-12-25_eco1.rst,"memory probe: the early checks of both configurations at once with -j 4 each passed (13 and 14 checks); memory in use at most 38.3 GB of 47 GB"
+2026-12-25,07:09,7f02e67,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 722 s (place 108 s, equivalence 50 s, early sign-off 419 s, floorplan 10 s, probes 14 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 119 s)"
