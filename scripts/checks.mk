@@ -34,7 +34,8 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
               $(LIB_DIR)/fakeram_256x128.lib \
               $(LIB_DIR)/fakeram7_64x28.lib
 
-# OpenROAD session of a clock check on the final DEF
+# OpenROAD session of a clock check on the final DEF; a second argument
+# names another script
 define open_layout_check
 	mkdir -p $(OWN_CHECKS_DIR)/$(1)
 	CHECK_DEF=$(FINAL_DEF) \
@@ -49,7 +50,7 @@ define open_layout_check
 	CHECK_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	CHECK_THREADS=$(CHECK_THREADS) \
 	CHECK_WORK=$(OWN_CHECKS_DIR)/$(1) \
-	openroad -no_init -exit scripts/check_$(subst -,_,$(1)).tcl
+	openroad -no_init -exit scripts/$(or $(2),check_$(subst -,_,$(1))).tcl
 endef
 
 # ============================================================================
@@ -82,6 +83,11 @@ check-clock-tree:
 
 check-clock-slew:
 	$(call open_layout_check,clock-slew)
+
+# Where the clock-slew check's worst figure comes from (a report, no verdict)
+.PHONY: report-clock-slew
+report-clock-slew:
+	$(call open_layout_check,report-clock-slew,report_clock_slew)
 
 check-start-utilization:
 	CHECK_START_DB=$(START_DB) $(CHECK_DB_READER) scripts/check_start_utilization.tcl
