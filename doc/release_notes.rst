@@ -5,14 +5,41 @@ Sivash-DCB release notes
 Release 1.1
 ===========
 
-Release 1.1 will be release 1.0 with ECO 1, the combined GO_WritePull
-response (the Sivash-DCB specification, section 15). It has not been
-released. Its RTL and bench patches, protocol models and layout script
-are in ``eco/``, and its functional timing models in ``views/eco1/``. The
-whole sign-off run of its configuration at commit 3b63b38 ended in SIGNOFF
-PASS with every check run (the run record "ECO 1, 2026-12-25", section 5),
-but it was neither a release run nor from a clean checkout. The release
-run of both releases from a clean checkout has not been made.
+Release 1.1 is commit eb7b1a9. It is release 1.0 with ECO 1, the combined
+GO_WritePull response (the Sivash-DCB specification, section 15): the
+frozen RTL and flow of release 1.0, the ECO's RTL and bench patches, its
+protocol models and its layout script in ``eco/``, its sign-off
+configuration ``signoff/sivash_dcb_eco1.toml``, and the ECO'd block's
+functional timing models in ``views/eco1/``. Its LEF is release 1.0's. The
+commits after it change only the README, the documents, the run records
+and a clock-slew report.
+
+The release run built commit eb7b1a9 from a clean clone with an empty
+build folder by ``make -k -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=3`` on 2026-12-25, from 07:35 to 12:23. It rebuilt release
+1.0 and the ECO'd block and ran the whole sign-off of both configurations
+side by side. Both ended in SIGNOFF PASS under the release bars, with
+nothing on the pending list, and the own checks of both blocks passed.
+Each record check compared its run's figures with ``runs/signoff.csv`` and
+passed. Read from the reports, the figures of both equal those of the
+release run of 1.0 and of the whole ECO sign-off run at commit 3b63b38, but
+the simulator's run time. Both blocks' DEFs, routed netlists, LEF and
+Liberty models equal those of these two runs byte for byte, and the
+committed views too; the GDS files differ only in the date records of
+their headers. The figures of release 1.1 are those of the README and of
+the run record "Release run of 1.1, 2026-12-25" in ``runs/``: setup +37.3
+ps at SS, hold +3.5 ps at FF, IR drop 2.29% on VDD and 1.49% on VSS, 74.2
+mW on the workload at SS, 1000.0 write lines per 1000 fabric cycles with
+one GO held behind the host's own snoop, and 999.8 with that response sent
+as one late GO_WritePull. Against the routed database of release 1.0, the
+frozen check counted 2,048 cells added, 471 removed, 0 resized, 0 moved
+and 5,104 nets rerouted.
+
+Release 1.1 holds the open items of release 1.0 below. Its clock-pin
+transition is 57.9 ps at SS against the limit of 60 ps (53.0 ps in
+release 1.0), since the ECO's rerouted nets add coupling to one gated
+clock whose wires did not change (the run record "ECO 1, 2026-12-25",
+section 5.4).
 
 Release 1.0
 ===========

@@ -1411,8 +1411,11 @@ These figures are those of the ECO's sign-off bench run in the run record
 The figures below come from the whole sign-off run of the ECO
 configuration at commit 3b63b38, on the ECO's second layout, in the run
 record "ECO 1, 2026-12-25" in ``runs/``, section 5. That run ended in
-SIGNOFF PASS with every check run, but it was neither a release run nor
-from a clean checkout, so release 1.1 is not released yet.
+SIGNOFF PASS with every check run. The release run of 1.1, from a clean
+checkout of commit eb7b1a9 with the release bars (the run record "Release
+run of 1.1, 2026-12-25"), rebuilt the same layout byte for byte and ended
+in SIGNOFF PASS for both configurations.Its figures
+equal the ones below, but the simulator's run time.
 
 The equivalence run between the routed netlist of release 1.0 and the
 resynthesized patched RTL lists 510 changed endpoints, all in the tracker:
