@@ -33,3 +33,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,07:09,7f02e67,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 722 s (place 108 s, equivalence 50 s, early sign-off 419 s, floorplan 10 s, probes 14 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 119 s)"
 2026-12-25,12:00,eb7b1a9,make signoff (release run of 1.1; release 1.0),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-25_release_1.1.rst,"clean clone with empty build folder, make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3; signoff/sivash_dcb.toml: SIGNOFF PASS, 30 passed, record 19 of 19; all figures equal the release run of 1.0 but the simulator time; own checks 7 passed"
 2026-12-25,12:23,eb7b1a9,make signoff (release run of 1.1; ECO 1),signoff (PASS),37.3,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_release_1.1.rst,"same make call, side by side with release 1.0; signoff/sivash_dcb_eco1.toml: SIGNOFF PASS, 31 passed, record 22 of 22; all figures equal the whole ECO sign-off run of 3b63b38 but the simulator time; frozen 2048 added, 471 removed, 0 resized, 0 moved, 5104 nets rerouted; own checks 7 passed; 4 h 48 min; memory in use at most 35.0 GB"
+2026-12-25,12:51,0f77149,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 866 s (place 121 s, equivalence 50 s, early sign-off 542 s, floorplan 7 s, probes 14 s, ECO 1 copy 0 s, ECO 1 lock/design/bench 132 s)"
