@@ -6,6 +6,17 @@ include = ["signoff/sivash_dcb.limits.toml", "signoff/sivash_dcb_common.toml"]
 design  = "design.json"
 
 # ==========================================================================
+# Modes
+# ==========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==========================================================================
 # Built files
 # ==========================================================================
 [files]

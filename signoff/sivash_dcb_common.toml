@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sivash_dcb_common.toml
-# Sign-off settings shared by release 1.0 and ECO 1
+# Sign-off settings shared by release 1.0, ECO 1 and the 1200 MHz grade
 # ----------------------------------------------------------------------------
 # clk_fab is divided from the same PLL outside the block and is timed with
 # clk_core in one period, so the 2:1 crossing is synchronous.
@@ -9,17 +9,6 @@ related_clocks = [["clk_core", "clk_fab"]]
 # Synthesis gives about 86,000 cells before scan and repair, so every tool
 # gets twice its usual time-out.
 patience = 2
-
-# ==========================================================================
-# Modes
-# ==========================================================================
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ==========================================================================
 # Macros

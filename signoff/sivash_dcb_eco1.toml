@@ -10,6 +10,17 @@ design  = "$eco/design.json"
 eco = "build/eco1"
 
 # ==========================================================================
+# Modes
+# ==========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ==========================================================================
 # Built files
 # ==========================================================================
 # The equivalence check compares the ECO'd netlist with the patched RTL
