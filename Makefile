@@ -39,6 +39,9 @@ include scripts/checks.mk
 # ECO 1 on the routed block
 -include eco/eco.mk
 
+# The 1200 MHz grade, ECO 2 on release 1.1
+-include eco/grade.mk
+
 # ============================================================================
 # Tests
 # ============================================================================
