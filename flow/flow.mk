@@ -125,19 +125,21 @@ $(LAYOUT_PICTURE): $(FLOW_BUILD)/10_final.odb flow/picture.tcl flow/shrink_pictu
 # Sign-off
 # ============================================================================
 # Every stage is built from the checkout, then judged as a whole. The
-# project's own checks of the final layout join as prerequisites of this
-# target from their own make file, after the files below. Four jobs keep a
-# run of some 100,000 cells within the machine's memory.
+# project's own checks of the final layout join as prerequisites of
+# signoff-1.0 from their own make file, after the files below. Four jobs
+# keep a run of some 100,000 cells within the machine's memory. make signoff
+# signs off release 1.1 and the 1200 MHz grade, which build release 1.0 as
+# their start; release 1.0's own sign-off is signoff-1.0.
 SIGNOFF_CONFIG ?= signoff/sivash_dcb.toml
 SIGNOFF_OUT    ?= $(BUILD)/signoff
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_INPUTS := $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/final.gds
 
-# The own checks join make signoff beside the run, so that with -j they
-# run at the same time.
-.PHONY: signoff signoff-run
-signoff: signoff-run
+# The own checks join make signoff-1.0 beside the run, so that with -j
+# they run at the same time.
+.PHONY: signoff signoff-1.0 signoff-run
+signoff-1.0: signoff-run
 
 signoff-run: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -106,7 +106,7 @@ $(call VIEW,_figures.txt): $(call VIEW,.v) $(VIEWS_WORK)/area.txt flow/views/fig
 	python3 -B flow/views/figures.py --netlist $< --lef $(CHECK_LEFS) --area $(VIEWS_WORK)/area.txt \
 	  --build $(FLOW_BUILD) --gds $(VIEWS_GDS) --out $@
 
-# The power figure comes from the whole sign-off run, so make signoff writes
+# The power figure comes from the whole sign-off run, so make signoff-1.0 writes
 # the figures again once that run has passed, with the power of its report.
 # views-power-only does the same for a run made elsewhere.
 define views_power
@@ -116,7 +116,7 @@ define views_power
 endef
 
 .PHONY: views-power views-power-only
-signoff: views-power
+signoff-1.0: views-power
 views-power: signoff-run $(call VIEW,.v) $(VIEWS_WORK)/area.txt
 	$(views_power)
 

@@ -102,9 +102,9 @@ own-checks: $(FLOW_BUILD)/10_final.odb
 	done
 	python3 -B scripts/own_checks_table.py $(OWN_CHECKS_DIR) $(OWN_CHECKS)
 
-# make signoff runs the own checks beside the sign-off command.
-.PHONY: signoff
-signoff: own-checks
+# make signoff-1.0 runs the own checks beside the sign-off command.
+.PHONY: signoff-1.0
+signoff-1.0: own-checks
 
 # ============================================================================
 # Bad inputs
