@@ -34,3 +34,6 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,12:00,eb7b1a9,make signoff (release run of 1.1; release 1.0),signoff (PASS),45.9,0.0,3.5,,0,106186,18367.6,56.5,2026-12-25_release_1.1.rst,"clean clone with empty build folder, make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3; signoff/sivash_dcb.toml: SIGNOFF PASS, 30 passed, record 19 of 19; all figures equal the release run of 1.0 but the simulator time; own checks 7 passed"
 2026-12-25,12:23,eb7b1a9,make signoff (release run of 1.1; ECO 1),signoff (PASS),37.3,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_release_1.1.rst,"same make call, side by side with release 1.0; signoff/sivash_dcb_eco1.toml: SIGNOFF PASS, 31 passed, record 22 of 22; all figures equal the whole ECO sign-off run of 3b63b38 but the simulator time; frozen 2048 added, 471 removed, 0 resized, 0 moved, 5104 nets rerouted; own checks 7 passed; 4 h 48 min; memory in use at most 35.0 GB"
 2026-12-25,12:51,0f77149,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 8 steps passed in 866 s (place 121 s, equivalence 50 s, early sign-off 542 s, floorplan 7 s, probes 14 s, ECO 1 copy 0 s, ECO 1 lock/design/bench 132 s)"
+2026-12-25,13:34,547ec96,1.1 layout at 1.2 GHz (before repair),"signoff --only slack,electrical (FAIL)",-18.3,-171.8,3.5,,,107763,18503.2,56.8,2026-12-25_eco2.rst,"signoff/sivash_dcb_1200.toml -D layout=build/eco1/flow with the grade constraints uncommitted; slack FAIL: 34 of 61305 endpoints miss at SS, all clk_core in the tracker and bias walker; electrical pass"
+2026-12-25,14:40,0588118,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 10 steps passed in 918 s (place 138 s, equivalence 56 s, early sign-off 545 s, floorplan 9 s, probes 17 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 135 s, grade design 1 s, grade lock/design 15 s)"
+2026-12-25,16:31,0588118,ECO 2 (1200 MHz grade),signoff (PASS),17.4,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_eco2.rst,"make signoff-1200-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; SIGNOFF PASS, 30 passed, record wrote 20 rows; frozen 0 added, 0 removed, 144 resized (threshold swaps), 0 moved, 0 nets rerouted; 79.1 mW; IR 2.44%/1.59%; 2 h 24 min; memory in use at most 25.6 GB"

@@ -16,6 +16,26 @@ sivash_dcb,setup_slack_ns,0.045856
 sivash_dcb,synth_cells,83783
 sivash_dcb,timed_endpoints,155671
 sivash_dcb,wire_length_um,944126
+sivash_dcb_1200,bench_held_go_write_lines_per_kcycle,1000
+sivash_dcb_1200,bench_late_combined_write_lines_per_kcycle,999.8
+sivash_dcb_1200,bench_pull_to_data_cycles,6
+sivash_dcb_1200,bench_read_lines_per_kcycle,1000
+sivash_dcb_1200,bench_snoop_response_cycles,5
+sivash_dcb_1200,bench_write_lines_per_kcycle,1000
+sivash_dcb_1200,cell_area_um2,18503.2
+sivash_dcb_1200,core_area_um2,68874.8
+sivash_dcb_1200,die_area_um2,70013.2
+sivash_dcb_1200,excepted_endpoints,272
+sivash_dcb_1200,exceptions,7
+sivash_dcb_1200,hold_slack_ns,0.003538
+sivash_dcb_1200,late_combined,999.8
+sivash_dcb_1200,max_delays_ns,12.4999
+sivash_dcb_1200,period_ns,0.8333
+sivash_dcb_1200,power_mw,79.0522
+sivash_dcb_1200,setup_slack_ns,0.017395
+sivash_dcb_1200,synth_cells,84336
+sivash_dcb_1200,timed_endpoints,155671
+sivash_dcb_1200,wire_length_um,983698
 sivash_dcb_eco1,bench_held_go_write_lines_per_kcycle,1000
 sivash_dcb_eco1,bench_late_combined_write_lines_per_kcycle,999.8
 sivash_dcb_eco1,bench_pull_to_data_cycles,6
