@@ -9,8 +9,11 @@ are the findings of the Design review of the architecture plan, named by
 their titles, and row 12 is the point that it considered and left
 unchanged. Rows 13 to 16 were found later, when the plan was read again case
 by case against the interface specification. Rows 17 to 19 are the findings
-of the design review of the ECO 1 plan, and each is fixed in release 1.1. Each fix is part of the
-Sivash-DCB specification or of the Sivash-DCB interface specification.
+of the design review of the ECO 1 plan, and each is fixed in release 1.1.
+Rows 20 to 24 are the findings of the design review of the plan for the
+1200 MHz grade, S1 to S5, each fixed in the plan before ECO 2 was built.
+Each fix is part of the Sivash-DCB specification or of the Sivash-DCB
+interface specification.
 
 The findings, their fixes and the test or run that covers each are given
 below.
@@ -106,4 +109,36 @@ below.
                                   the write retires, and a reallocated              13.5).                                  head, each counted once)
                                   entry's request can go out twice
                                   under one CQID.
+   20   S1: the power workload    The bench takes its period from the     high      The grade's design description is       the grade's sign-off run:
+        runs at 1.125 GHz         design description, 0.889 ns in ECO               generated from ECO 1's copy with        power and ir, with the
+                                  1's copy, and sign-off's power check              0.8333 and 1.6666 ns                    workload's period in the
+                                  requires the SDC's period within 1%:              (``eco/eco2/grade_design.py``), so the  record (``clk_core`` at
+                                  889 against 833.3 ps is 6.7% off.                 workload runs at 1.2 GHz and the        0.833 ns against 0.8333;
+                                                                                    bench's cycle figures stay.             79.1 mW, drop 2.44% and
+                                                                                                                            1.59%, both pass)
+   21   S2: 2.1 ps of clock-pin   About 1 fF more coupling on CAM entry   medium    ECO 2 holds the registers of clock      own clock-slew check and
+        slew left, and the        50's gated clock, or faster flops                 nets over 55 ps at SS, and measures     sign-off's electrical check
+        plan's guard is the one   with larger clock pins on it, breaks              the slew after every repair round. Its  on the grade's layout; the
+        ECO 1 used                the 60 ps limit.                                  repairs are threshold swaps alone and   slew report's rows before
+                                                                                    add no wire. The reroute of that net    and after (run record "ECO
+                                                                                    with twice the spacing was tried and    2, the 1200 MHz grade,
+                                                                                    dropped: its slew rose to 68.8 ps.      2026-12-25", sections 3.3
+                                                                                                                            and 6: 57.9 ps both)
+   22   S3: a locked pending row  With ``*`` locked, a row for release    medium    The locked row is                       the lock check in CI and in
+        ``*`` also covers the     1.1 passed the lock check, and the                ``sivash_dcb_1200:*``, and a path is    each sign-off run; no miss
+        released                  plan listed a miss before three                   listed only after three different,      stands (signoff/pending is
+        configurations            attempts.                                         well-founded attempts, with the README  empty)
+                                                                                    saying that the grade is not signed
+                                                                                    off.
+   23   S4: the limits' periods   0.8334 ns admits 1199.86 MHz and        low       0.83333 and 1.66666 ns in the locked    sdc check of the grade's
+        rounded the kind way      1.6668 ns 599.95 MHz.                             limits; the SDC gives 833.3 and         sign-off run (period and
+                                                                                    1666.6 ps.                              targets of 0.8333 and
+                                                                                                                            1.6666 ns pass)
+   24   S5: paths inside          1777.8 - 1666.7 = 111.1 ps, so a        low       The failing endpoints before repair     the run record's table by
+        ``clk_fab`` lose 111.1    fabric path with 90 ps of slack in                are counted for each pair of clocks.    pair of clocks, section 2:
+        ps, not 55.6              1.1 would miss by 21 ps.                                                                  ``clk_fab`` to ``clk_fab``
+                                                                                                                            keeps +481.3 ps, and every
+                                                                                                                            failing endpoint is
+                                                                                                                            ``clk_core`` to
+                                                                                                                            ``clk_core``
    ===  ========================  ======================================  ========  ======================================  ============================

@@ -13,7 +13,9 @@ derivations behind the figures here in the Sivash-DCB specification.
 
 These notes describe release 1.1, which is release 1.0 with ECO 1. The two
 releases have the same outline, pins and pin order, and differ at the
-ports only in the H2D responses that they accept (section 3.3).
+ports only in the H2D responses that they accept (section 3.3). The 1200
+MHz grade is release 1.1 timed with faster clocks, and section 8 says how
+the parent takes it in place of release 1.1.
 
 1 Outline and pins
 ==================
@@ -442,3 +444,42 @@ the workload at SS comes from a whole sign-off run: ``make views`` alone
 leaves it open, and ``make signoff`` writes the file again once the run has
 passed, with the power of that run's report. The figure is taken only from
 a report whose judged GDS is the one handed over.
+
+8 The 1200 MHz grade
+====================
+
+The 1200 grade runs ``clk_core`` at 1.2 GHz and ``clk_fab`` at 600 MHz. It
+has the function, ports, outline, pins and pin order of release 1.1, the
+same scan chains, and the same clock tree, and it differs from release 1.1
+only in the threshold of 144 cells (Sivash-DCB specification, section 16).
+The parent takes it in place of release 1.1 as below.
+
+- The LEF abstract is the one of releases 1.0 and 1.1,
+  ``views/sivash_dcb.lef``, so the floorplan, the pin wiring and the
+  supply straps do not change.
+- The timing models are the grade's own, ``views/1200/sivash_dcb_1200_SS.lib``,
+  ``_TT.lib`` and ``_FF.lib``, with library names of their own and the cell
+  ``sivash_dcb``. They replace ``views/eco1/sivash_dcb_<corner>.lib``. They
+  carry the grade's clock insertion delays, which the parent's tree
+  balances to the pins as in section 2.1.
+- The clock rules of section 2.1 hold at the grade's frequencies:
+  ``clk_core`` at 1200 MHz and ``clk_fab`` at 600 MHz from the same PLL,
+  with the rising edges of ``clk_fab`` within ±25 ps of every second rising
+  edge of ``clk_core`` at the pins. ``pclk`` and the shift mode stay at
+  100 MHz.
+- The reset pins keep the treatment of section 2.2, with the bounds of the
+  grade: 833.3 ps on ``rst_core_n`` and 1666.6 ps on ``rst_fab_n`` in
+  functional mode, and 10 ns on ``rst_apb_n`` and in shift mode.
+- The link layer and the AXI router get the same shares of the period as
+  in release 1.1: 40% of the core period, 333.3 ps, on each side of the
+  link channels, and 50% of the fabric period, 833.3 ps, on each side of
+  the AXI ports.
+- The grade's stand-alone constraints are ``sivash_dcb_func_1200.sdc``,
+  built with the other views into ``build/eco2/views/`` by ``make
+  eco2-views``.
+
+The supply is that of section 5. The grade's static drop at SS, judged
+there in the same way, is 2.44% on VDD and 1.59% on VSS at 79.1 mW on the
+workload, with the SRAMs' power scaled with the clock (1.71 mW for each
+256x128 SRAM and 0.32 mW for the payload SRAM), against 2.29% and 1.49% at
+74.2 mW for release 1.1 (Sivash-DCB specification, section 16.3).

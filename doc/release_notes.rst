@@ -2,6 +2,27 @@
 Sivash-DCB release notes
 ==========================
 
+Release 1.2, the 1200 MHz grade
+===============================
+
+Release 1.2 is to be the 1200 MHz grade: release 1.1 with ``clk_core`` at
+1.2 GHz and ``clk_fab`` at 600 MHz, built as ECO 2 on the routed database
+of release 1.1 (the Sivash-DCB specification, section 16). It is not
+released yet, and no commit is named as release 1.2: its release run, one
+clean-checkout ``make -k -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=3`` that signs off release 1.1 and the grade, has not been
+made.
+
+The grade's whole sign-off run with ``--record`` at commit 0588118 ended
+in SIGNOFF PASS with every check run (the run record "ECO 2, the 1200 MHz
+grade, 2026-12-25"): setup +17.4 ps at SS, hold +3.5 ps at FF, IR drop
+2.44% on VDD and 1.59% on VSS, 79.1 mW on the workload at SS with
+``clk_core`` at 0.833 ns, and against release 1.1's DEF 144 threshold
+swaps, with no cell added, removed or moved and no net rerouted. The
+grade's hand-off views are release 1.0's LEF and the functional Liberty
+models in ``views/1200/``; the integration notes, section 8, say how the
+parent takes it in place of release 1.1.
+
 Release 1.1
 ===========
 

@@ -1451,3 +1451,145 @@ round, with the start cells held and locked (section 15.4), met setup with
 no start cell moved. The worst setup path of the ECO'd block has no new
 cell, but one of its nets is tapped by the edits and its driver, a start
 cell, may not be resized.
+
+16 The 1200 MHz grade
+=====================
+
+The 1200 grade is release 1.1 signed off with ``clk_core`` at 1.2 GHz and
+``clk_fab`` at 600 MHz, with the function, abstract and pin order of
+release 1.1, so that the parent can take it in place of release 1.1. It is
+built as a timing ECO, ECO 2, on the routed database of release 1.1, and
+its sign-off configuration is ``signoff/sivash_dcb_1200.toml``.
+
+16.1 Clocks and budgets
+-----------------------
+
+Only the functional clock periods change. Every other limit of the
+specification holds as written, and the budgets that are shares of a
+period follow it.
+
+.. table:: Clocks and budgets of the grade
+
+   ==============================================  ============================  ============================
+   Item                                            Release 1.1                   1200 grade
+   ==============================================  ============================  ============================
+   ``clk_core`` period, functional mode            888.9 ps                      833.3 ps
+   ``clk_fab`` period, functional mode             1777.8 ps                     1666.6 ps
+   ``pclk``; every clock in shift mode             10 ns                         10 ns
+   setup uncertainty core, fabric, APB; hold       25, 50, 300 ps; 10 ps         the same
+   link channel input and output delay (40% of     355.6 ps                      333.3 ps
+   the core period)
+   AXI4 input and output delay (50% of the         888.9 ps                      833.3 ps
+   fabric period)
+   ``rst_core_n``, ``rst_fab_n`` bound             888.9 ps, 1777.8 ps           833.3 ps, 1666.6 ps
+   macro power taken for the static drop           1.6 and 0.3 mW                1.71 and 0.32 mW
+   ==============================================  ============================  ============================
+
+A path inside ``clk_core``, and a path between the two clocks, which is
+timed in one core period, loses 55.6 ps. A path inside ``clk_fab`` loses
+111.1 ps, and so does the bound on ``rst_fab_n``. The link channel ports
+keep 500.0 ps of the core period inside the block, against 533.3 ps, and
+the AXI ports 833.3 ps, against 888.9 ps. Hold checks do not depend on the
+period.
+
+The grade's functional constraints, ``constraints/func_1200.sdc``, set the
+two periods and source the same per-interface files as the functional
+mode of release 1.1. The scan shift constraints are shared. The grade's
+design description is generated from that of ECO 1's copy with the two
+periods (0.8333 and 1.6666 ns), so that the sign-off bench and the power
+workload run at 1.2 GHz. The bench's cycle figures do not depend on the
+period.
+
+16.2 Method
+-----------
+
+The frozen RTL and scripts of release 1.0 and the patches and scripts of
+ECO 1 stay as they are, and make rebuilds the routed database of release
+1.1 from them. ECO 2 has no RTL or bench patch. It is a set of scripts in
+``eco/eco2/`` on the rebuilt database, each stage saving its own:
+
+1. ``11_swap``: threshold swaps on the failing paths, read on release
+   1.1's extracted parasitics, which a swap leaves valid but for pin
+   loads. The kit's R, L and SL cells of one function share a footprint,
+   so a swap moves no cell and changes no wire. LVT is tried first, and
+   SLVT only on the paths that LVT does not close.
+2. ``12_repair``: sizing of start cells with swaps of like pins, then
+   buffering, each in up to three rounds and only while a path fails, and
+   hold repair where a path misses the flow's hold margin. Each round
+   legalizes the resized and new cells alone with every other cell locked,
+   keeps new cells off the payload SRAM's grid island and routes the nets
+   whose pins changed or moved again.
+3. ``13_route``: detailed route of the nets without wires, and fill where
+   the repairs took it out.
+4. ``14_final``: the final database, DEF, netlist and parasitics, from
+   which the grade's views are built.
+
+The clock tree's cells, places and sinks, the macros, the pins and the
+outline do not change, and the netlist may differ from release 1.1's only
+in sizes, thresholds, buffers and swaps of like pins. The registers on a
+clock net whose clock-pin slew at SS is over 55 ps (the limit is 60 ps)
+are held, since a faster or larger flop has a larger clock pin.
+
+``make eco2-timing-before`` reports release 1.1's layout at 1.2 GHz by
+pair of launch and capture clocks, with the ports and the SRAM pins as
+groups of their own, and ``make eco2-timing-after`` the grade's layout in
+the same way.
+
+16.3 Results
+------------
+
+The figures below come from the run record "ECO 2, the 1200 MHz grade,
+2026-12-25" in ``runs/``: the timing of release 1.1's layout at 1.2 GHz
+before repair, the layout of ECO 2 at commit ec56abf, and the whole
+sign-off run of the grade's configuration at commit 0588118, which ended in
+SIGNOFF PASS with every check run.
+
+At 1.2 GHz, release 1.1's layout missed setup at SS by 18.3 ps, with 34 of
+61,305 endpoints failing by 171.8 ps in all. Every failing endpoint is a
+``clk_core`` flop of the tracker or the bias walker, and the worst paths
+start at the CAM's stored fields, the entries' valid bits and the
+response's CQID. Every other pair of clocks, the
+ports and the SRAM paths passed: the fabric paths kept +481.3 ps, the
+crossings from ``clk_fab`` +33.8 ps and the paths into the SRAMs +34.5 ps.
+Hold does not depend on the period and stayed +3.5 ps at FF.
+
+The threshold swaps closed setup alone. Of 144 cells that changed
+threshold, 74 went from RVT to LVT, 67 to SLVT and three back to RVT, and
+30 of them are flops. Sizing, buffering and hold repair found no failing path, so no cell
+was added, resized, moved or rerouted.
+
+.. table:: Release 1.1 and the 1200 grade
+
+   ================================  ==============================  ==============================
+   Figure                            Release 1.1 (1.125 GHz)         1200 grade
+   ================================  ==============================  ==============================
+   placed cells                      107,763                         107,763
+   cells added, removed, moved       none                            0, 0, 0
+   threshold swaps (frozen check's   none                            144
+   resized cells)
+   nets rerouted                     none                            0
+   SLVT share                        6.23%                           6.29%
+   setup slack, func at SS           +37.3 ps                        +17.4 ps
+   hold slack at FF                  +3.5 ps                         +3.5 ps, the same path
+   clock-pin slew at SS              57.9 ps                         57.9 ps, the same pin
+   static IR drop, VDD and VSS       2.29%, 1.49%                    2.44%, 1.59%
+   power on the workload at SS       74.2 mW                         79.1 mW
+   ================================  ==============================  ==============================
+
+The rise in power and drop comes from the faster clocks: on the same layout at
+1.2 GHz release 1.1 takes 79.04 mW and the same drops, so the swaps add
+11 µW. A reroute of the gated clock of CAM entry 50, the net with the
+highest clock-pin slew, with twice the spacing was tried before the
+repairs and dropped, because its new route raised the slew from 57.0 to
+68.8 ps on the flow's parasitics. The grade keeps release 1.1's clock
+wires, and its repairs add none.
+
+16.4 Open items
+---------------
+
+The grade's release run, one clean-checkout ``make signoff`` with the
+release bars, has not been made, so the 1200 grade is not yet released.
+The open items of release 1.1 (section 13.5, the typical-only SRAM models
+and the parent grid's feed points) hold for the grade. Its setup margin at
+SS is 17.4 ps, against 37.3 ps in release 1.1, and the clock-pin slew
+keeps 2.1 ps to its limit, as in release 1.1.
