@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # grade.mk
-# Tool commands of ECO 2, the 1200 MHz grade on the routed release 1.1
+# Tool commands of ECO 2, the 1200 MHz grade
 # ----------------------------------------------------------------------------
 GRADE_HOOKS := tools/grade_hooks.tcl
 
