@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # grade.mk
-# The 1200 MHz grade: ECO 2, a timing ECO on release 1.1's routed block
+# ECO 2, the 1200 MHz grade on release 1.1
 # ----------------------------------------------------------------------------
 include tools/grade.mk
 

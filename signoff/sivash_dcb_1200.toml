@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # sivash_dcb_1200.toml
-# Sign-off configuration of the 1200 MHz grade (ECO 2 on the routed block)
+# Sign-off configuration of the 1200 MHz grade
 # ----------------------------------------------------------------------------
 include = ["signoff/sivash_dcb_1200.limits.toml", "signoff/sivash_dcb_common.toml"]
 design  = "$grade/design.json"

@@ -2,10 +2,6 @@
 # 11_swap.tcl
 # ECO 2 threshold swaps on release 1.1's routed block
 # ----------------------------------------------------------------------------
-# The kit's R, L and SL cells of one function share a footprint, so a swap
-# moves no cell and changes no wire. Timing is read on release 1.1's
-# extracted parasitics, which a swap leaves valid but for pin loads, and
-# those come from the libraries.
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] eco2.tcl]
 
@@ -14,6 +10,10 @@ set_thread_count $thread_count
 read_timing_libraries $corners
 read_db $::env(ECO_START_DB)
 read_constraints
+
+# The kit's R, L and SL cells of one function share a footprint, so a swap
+# moves no cell and changes no wire. Release 1.1's extracted parasitics
+# stay valid but for pin loads, which come from the libraries.
 read_spef $::env(ECO_START_SPEF)
 source $::env(ECO_HOOKS)
 

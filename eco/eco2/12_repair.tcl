@@ -1,10 +1,7 @@
 # ----------------------------------------------------------------------------
 # 12_repair.tcl
-# ECO 2 sizing, buffering and hold repair with global routes
+# ECO 2 sizing, buffering and hold repair
 # ----------------------------------------------------------------------------
-# Starts from the swapped database, on release 1.1's wires. Each repair
-# round ends with its changed cells legalized alone, every other cell
-# locked, and the nets whose pins changed or moved routed again.
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] eco2.tcl]
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # 13_route.tcl
-# ECO 2 detailed route of the nets without wires, and fill
+# ECO 2 detailed route and fill
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] eco2.tcl]

@@ -2,8 +2,6 @@
 # 14_final.tcl
 # ECO 2 final database, DEF, netlist and parasitics
 # ----------------------------------------------------------------------------
-# The database takes release 1.0's name, 10_final, for the views and own
-# checks, which read that name.
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 source [file join [file dirname [info script]] eco2.tcl]
 
@@ -43,4 +41,6 @@ report_lines 14_final [list \
   [format "%-30s %.1f" clock_slew_slow_ps $slew] \
   [format "%-30s %s"   clock_slew_net $net] \
   [format "%-30s %d"   limit_violations $limit_count]]
+
+# Release 1.0's name, which the views and own checks read
 save_stage 10_final

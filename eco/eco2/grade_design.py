@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # grade_design.py
-# Design description of the 1200 MHz grade, from that of ECO 1's copy
+# Design description of the 1200 MHz grade
 # ----------------------------------------------------------------------------
 """Prints ECO 1's design description with the grade's functional clock
 periods and its functional constraints, so that the bench, the power

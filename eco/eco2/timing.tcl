@@ -1,18 +1,10 @@
 # ----------------------------------------------------------------------------
 # timing.tcl
-# Timing of a routed database at the 1200 MHz grade, by pair of clocks
+# Grade timing by pair of clocks
 # ----------------------------------------------------------------------------
-# Reads a routed database with its extracted parasitics and the grade's
-# functional constraints, and reports setup at the slow corner and hold at
-# the fast one: for each pair of launch and capture clocks, and for the
-# ports and the SRAM pins, the worst slack, the failing endpoints and their
-# total. The worst paths of each group go to files of their own.
-#
-# Environment: FLOW_BUILD (the ECO's flow folder), FLOW_SDC (the grade's
-# constraints), TIMING_DB and TIMING_SPEF (the layout), TIMING_NAME (the
-# report's name).
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
+# Layout and report name from the make file
 set ::clock_tree_built 1
 set name $::env(TIMING_NAME)
 set_thread_count $thread_count
