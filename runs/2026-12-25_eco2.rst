@@ -169,6 +169,9 @@ only; no wire, via, pin, net or place differs. The views that ``make
 eco2-views`` built from the empty folder's layout, the LEF, the three
 functional and three shift Liberty models and the functional constraints,
 are byte-equal to those of ``build/eco2``, and so to the committed ones.
+Commit 634d9a0 changed only comments of the stage scripts; ``make
+eco2-layout`` in the same folder then ran all four stages again and wrote
+the same DEF, routed netlist and parasitics byte for byte.
 
 ``make eco2-layout-check`` runs the equivalence job of ECO 1 between
 release 1.1's routed netlist and the grade's, with ``scan_en`` held low
