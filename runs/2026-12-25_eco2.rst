@@ -385,7 +385,20 @@ by side in the same way.
 
 The picture shows the grade's layout (``make eco2-picture``).
 
-10 Not run
+10 Release 1.1's configuration
+==============================
+
+The grade's functional mode reads its own constraints, so the modes moved
+from the shared sign-off file into each configuration, with release 1.0's
+and release 1.1's unchanged. ``signoff run signoff/sivash_dcb_eco1.toml
+--only slack,electrical,sdc,constrained,exceptions -j 4`` at commit
+649c0d1, on release 1.1's layout, passed slack (36 of 36 items) and
+electrical (13 of 13) with setup +37.3 ps at SS and hold +3.5 ps at FF,
+the figures of the release run of 1.1. The run was stopped during the
+timing audits at SS, after 77 minutes of them, so that the session could
+land, and sdc, constrained and exceptions were not judged in it.
+
+11 Not run
 ==========
 
 No release run of 1.2 was made: a clean-checkout ``make -k -j3 signoff
