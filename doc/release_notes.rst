@@ -5,23 +5,42 @@ Sivash-DCB release notes
 Release 1.2, the 1200 MHz grade
 ===============================
 
-Release 1.2 is to be the 1200 MHz grade: release 1.1 with ``clk_core`` at
-1.2 GHz and ``clk_fab`` at 600 MHz, built as ECO 2 on the routed database
-of release 1.1 (the Sivash-DCB specification, section 16). It is not
-released yet, and no commit is named as release 1.2: its release run, one
-clean-checkout ``make -k -j3 signoff SIGNOFF_FLAGS=--release
-SIGNOFF_JOBS=3`` that signs off release 1.1 and the grade, has not been
-made.
+Release 1.2 is commit c41aaea. It is the 1200 MHz grade: release 1.1
+with ``clk_core`` at 1.2 GHz and ``clk_fab`` at 600 MHz, with the same
+function, abstract and pin order, built as ECO 2 on the routed database of
+release 1.1 (the Sivash-DCB specification, section 16). It holds the
+frozen RTL and flow of release 1.0, the patches and scripts of ECO 1, the
+grade's constraints (``constraints/func_1200.sdc``), its design
+description generator and layout scripts in ``eco/eco2/``, its sign-off
+configuration ``signoff/sivash_dcb_1200.toml``, and its functional timing
+models in ``views/1200/``. Its LEF is release 1.0's. The commits after it
+change only the README, the documents and the run records.
 
-The grade's whole sign-off run with ``--record`` at commit 0588118 ended
-in SIGNOFF PASS with every check run (the run record "ECO 2, the 1200 MHz
-grade, 2026-12-25"): setup +17.4 ps at SS, hold +3.5 ps at FF, IR drop
-2.44% on VDD and 1.59% on VSS, 79.1 mW on the workload at SS with
-``clk_core`` at 0.833 ns, and against release 1.1's DEF 144 threshold
-swaps, with no cell added, removed or moved and no net rerouted. The
-grade's hand-off views are release 1.0's LEF and the functional Liberty
-models in ``views/1200/``; the integration notes, section 8, say how the
-parent takes it in place of release 1.1.
+The release run built commit c41aaea from a clean clone with an empty
+build folder by ``make -k -j3 signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=3`` on 2026-12-25, from 18:47 to 23:37. It rebuilt release
+1.0, the ECO'd block of ECO 1 and the grade, and ran the whole sign-off of
+release 1.1's configuration and the grade's side by side. Both ended in
+SIGNOFF PASS under the release bars, with nothing on the pending list, and
+the own checks of both blocks passed. Each record check compared its
+run's figures with ``runs/signoff.csv`` and passed. Read from the reports,
+the figures of both equal those of the release run of 1.1 and of the
+grade's whole sign-off run with ``--record`` at commit 0588118, but the
+simulator's run time. The three layouts' DEFs and routed netlists equal
+those of these runs byte for byte, and the built LEF and Liberty models
+equal the committed views; the GDS files differ only in the date records
+of their headers. The figures of release 1.2 are those of the README and
+of the run record "Release run of 1.2, 2026-12-25" in ``runs/``: setup
++17.4 ps at SS, hold +3.5 ps at FF, IR drop 2.44% on VDD and 1.59% on
+VSS, 79.1 mW on the workload at SS with ``clk_core`` at 0.833 ns, and the
+bench's figures of release 1.1. Against release 1.1's DEF, the frozen
+check counted 144 cells resized, which are threshold swaps, and no cell
+added, removed or moved and no net rerouted. The integration notes,
+section 8, say how the parent takes the grade in place of release 1.1.
+
+Release 1.2 holds the open items of release 1.1. Its setup margin at SS is
+17.4 ps, against 37.3 ps in release 1.1, and its clock-pin transition is
+release 1.1's, 57.9 ps at SS against the limit of 60 ps.
 
 Release 1.1
 ===========

@@ -17,9 +17,12 @@ first area estimate or on the typical-only SRAM models, and are replaced by
 measured ones as the runs in ``runs/`` report them.
 
 This edition describes release 1.1, which is release 1.0 with ECO 1
-(section 15). ECO 1 adds the combined GO_WritePull response and changes
-only the tracker's response decode, so every section but those that name
-ECO 1 or release 1.0 holds for both releases. The cell counts and areas
+(section 15), and release 1.2, which is release 1.1 at 1.2 GHz (the 1200
+grade, section 16). ECO 1 adds the combined GO_WritePull response and
+changes only the tracker's response decode, so every section but those
+that name ECO 1 or release 1.0 holds for both releases; ECO 2 changes only
+cells' threshold voltage, and section 16 gives the grade's clocks and
+figures. The cell counts and areas
 outside section 15 are those of release 1.0.
 
 1 Function
@@ -1584,11 +1587,16 @@ repairs and dropped, because its new route raised the slew from 57.0 to
 68.8 ps on the flow's parasitics. The grade keeps release 1.1's clock
 wires, and its repairs add none.
 
-16.4 Open items
----------------
+16.4 Release and open items
+---------------------------
 
-The grade's release run, one clean-checkout ``make signoff`` with the
-release bars, has not been made, so the 1200 grade is not yet released.
+The grade is release 1.2. Its release run, one clean-checkout ``make
+signoff`` with the release bars at commit c41aaea, built release 1.0, ECO
+1 and the grade and ended in SIGNOFF PASS for release 1.1's configuration
+and the grade's. Its figures are those of section 16.3, and its layouts
+equal those of the runs named there byte for byte (the run record
+"Release run of 1.2, 2026-12-25").
+
 The open items of release 1.1 (section 13.5, the typical-only SRAM models
 and the parent grid's feed points) hold for the grade. Its setup margin at
 SS is 17.4 ps, against 37.3 ps in release 1.1, and the clock-pin slew

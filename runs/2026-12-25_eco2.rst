@@ -406,4 +406,5 @@ SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3``, which builds release 1.0, ECO 1
 and ECO 2 and signs off release 1.1 and the grade side by side. The release
 run of 1.1 took 4 hours 48 minutes, so it needs a session of its own from
 the start. The grade's configuration has not been run with
-``--release``.
+``--release`` here. Both were made later, at commit c41aaea; their record
+is "Release run of 1.2, 2026-12-25".

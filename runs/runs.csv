@@ -39,3 +39,5 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,16:31,0588118,ECO 2 (1200 MHz grade),signoff (PASS),17.4,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_eco2.rst,"make signoff-1200-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; SIGNOFF PASS, 30 passed, record wrote 20 rows; frozen 0 added, 0 removed, 144 resized (threshold swaps), 0 moved, 0 nets rerouted; 79.1 mW; IR 2.44%/1.59%; 2 h 24 min; memory in use at most 25.6 GB"
 2026-12-25,16:57,634d9a0,CI on a clean clone,7_detail_place,,,,,,,,,,".ci/run with an empty HOME: 10 steps passed in 880 s (place 126 s, equivalence 61 s, early sign-off 527 s, floorplan 10 s, probes 12 s, ECO 1 copy 1 s, ECO 1 lock/design/bench 127 s, grade design 1 s, grade lock/design 14 s)"
 2026-12-25,18:34,649c0d1,release 1.1 (ECO 1) after the modes moved,"signoff --only slack,electrical,sdc,constrained,exceptions (stopped)",37.3,0.0,3.5,,,107763,18503.2,56.8,2026-12-25_eco2.rst,"signoff/sivash_dcb_eco1.toml with its modes in its own file: slack 36 of 36 and electrical 13 of 13 passed; stopped during the timing audits at SS so that the session could land; sdc, constrained and exceptions not judged"
+2026-12-25,23:28,c41aaea,make signoff (release run of 1.2; release 1.1),signoff (PASS),37.3,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_release_1.2.rst,"clean clone with empty build folder, make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3; signoff/sivash_dcb_eco1.toml: SIGNOFF PASS, 31 passed, record 22 of 22; all figures equal the release run of 1.1 but the simulator time; own checks 7 passed"
+2026-12-25,23:37,c41aaea,make signoff (release run of 1.2; 1200 grade),signoff (PASS),17.4,0.0,3.5,,0,107763,18503.2,56.8,2026-12-25_release_1.2.rst,"same make call, side by side with release 1.1; signoff/sivash_dcb_1200.toml: SIGNOFF PASS, 31 passed, record 22 of 22; all figures equal the --record run of 0588118 but the simulator time; frozen 0 added, 0 removed, 144 resized, 0 moved, 0 nets rerouted; own checks 7 passed; 4 h 50 min; memory in use at most 41.5 GB"
