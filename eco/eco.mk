@@ -81,6 +81,7 @@ eco1-views-power: signoff-eco1-run
 eco1-picture: $(ECO1_LAYOUT)
 	$(ECO1_INNER) layout_picture LAYOUT_PICTURE=runs/eco1/layout.png
 
-# The ECO alone, and with release 1.0 in make signoff
+# The ECO alone, and as release 1.1
+.PHONY: signoff-1.1
 signoff-eco1: signoff-eco1-run eco1-own-checks eco1-views-power
-signoff: signoff-eco1
+signoff-1.1: signoff-eco1

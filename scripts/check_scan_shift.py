@@ -8,10 +8,13 @@
 Usage: check_scan_shift.py --netlist FINAL.v --lef FILE [FILE ...]
                            --cell-models DIR --macro-models FILE [FILE ...]
                            --work DIR --simulate TEMPLATE
+                           [--spare-figures SPARES.toml]
 
 TEMPLATE is the four-state simulator's command line, with {top} and {files}
-for the testbench's name and the file list. Exits 1 on a miss and 2 when the
-check cannot run.
+for the testbench's name and the file list. With the spare figures, the
+flops named spare_... are counted apart from the chains: their number must
+be the figures' and every input must be on a net that a TIELO cell drives.
+Exits 1 on a miss and 2 when the check cannot run.
 """
 
 import argparse
@@ -20,7 +23,8 @@ import re
 import subprocess
 import sys
 
-from gate_netlist import (InputError, Netlist, is_register, plain_name, read_lef_cells,
+from check_spare_coverage import LISTED_LINES, SPARE_PREFIX, read_figures
+from gate_netlist import (OUTPUT_PINS, InputError, Netlist, is_register, plain_name, read_lef_cells,
                           write_cell_models)
 
 CHAIN_COUNT    = 20
@@ -29,6 +33,7 @@ RESET_PORTS    = ("rst_core_n", "rst_fab_n", "rst_apb_n")
 PASS_THROUGH   = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING      = re.compile(r"^(INV|CKINV)")
 SHIFT_HALF_NS  = 5
+SPARE_INPUTS   = {"SDF": ("CLK", "D", "SE", "SI"), "DFF": ("CLK", "D")}
 
 
 class ChainError(Exception):
@@ -60,7 +65,11 @@ def scan_destinations(net, loads, scan_outputs):
     return found
 
 
-def trace_chains(netlist):
+def is_spare(instance):
+    return plain_name(instance.name).startswith(SPARE_PREFIX)
+
+
+def trace_chains(netlist, spares_apart=False):
     loads, _ = netlist.loads_and_drivers()
     scan_inputs = netlist.port_bits("scan_in")
     scan_outputs = set(netlist.port_bits("scan_out"))
@@ -94,8 +103,34 @@ def trace_chains(netlist):
         chains.append({"length": len(flops), "inverted": inversions % 2})
 
     off_chain = sum(1 for instance in netlist.instances
-                    if is_register(instance.master) and instance.name not in on_chain)
+                    if is_register(instance.master) and instance.name not in on_chain
+                    and not (spares_apart and is_spare(instance)))
     return chains, off_chain
+
+
+# ============================================================================
+# Spare flops
+# ============================================================================
+def spare_flop_count(path):
+    """Spare flops of the whole block by the figures."""
+    figures = read_figures(path)
+    return sum(number for master, number in figures["count"].items() if is_register(master))
+
+
+def untied_spare_inputs(netlist, flops):
+    """Inputs of spare flops on no net that a TIELO cell drives."""
+    _, drivers = netlist.loads_and_drivers()
+    untied = []
+    for flop in flops:
+        required = next((pins for family, pins in SPARE_INPUTS.items() if flop.master.startswith(family)), ())
+        inputs = set(required) | {pin for pin in flop.pins if pin not in OUTPUT_PINS}
+        for pin in sorted(inputs):
+            bits = flop.pins.get(pin, [])
+            sources = drivers.get(bits[0], []) if len(bits) == 1 else []
+            if len(sources) != 1 or not (sources[0][0].master.startswith("TIELO") and sources[0][1] == "L"):
+                net = " ".join(bits) or "no net"
+                untied.append(f"{plain_name(flop.name)} {pin} on {net}")
+    return untied
 
 
 # ============================================================================
@@ -208,6 +243,7 @@ def main():
     parser.add_argument("--macro-models", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
+    parser.add_argument("--spare-figures", help="TOML file of the spare-cell figures")
     options = parser.parse_args()
 
     # Chains of the netlist
@@ -217,7 +253,9 @@ def main():
         for path in options.macro_models:
             if not os.path.isfile(path):
                 raise InputError(f"{path}: no such file")
-        chains, off_chain = trace_chains(netlist)
+        chains, off_chain = trace_chains(netlist, spares_apart=bool(options.spare_figures))
+        if options.spare_figures:
+            spare_flops_expected = spare_flop_count(options.spare_figures)
     except InputError as error:
         print(f"error: {error}")
         print("VERDICT FAIL scan shift: the inputs cannot be read")
@@ -234,6 +272,29 @@ def main():
     print(f"FIGURE scan_longest_chain {max(lengths)}")
     print(f"FIGURE scan_shortest_chain {min(lengths)}")
     print(f"FIGURE scan_inverting_chains {sum(chain['inverted'] for chain in chains)}")
+
+    # Spare flops, whose faults need no simulation
+    if options.spare_figures:
+        spare_flops = [instance for instance in netlist.instances
+                       if is_register(instance.master) and is_spare(instance)]
+        untied = untied_spare_inputs(netlist, spare_flops)
+        print(f"FIGURE scan_spare_flops {len(spare_flops)}")
+        print(f"FIGURE scan_spare_flop_inputs_untied {len(untied)}")
+        reasons = []
+        if len(spare_flops) != spare_flops_expected:
+            print(f"spare flop count: {len(spare_flops)} in the netlist, "
+                  f"{spare_flops_expected} by the figures")
+            reasons.append(f"spare flop count {len(spare_flops)}, not {spare_flops_expected}")
+        if untied:
+            print(f"spare flop input not tied low: {len(untied)} pins of {len(spare_flops)} spare flops")
+            for line in untied[:LISTED_LINES]:
+                print(f"  {line}")
+            if len(untied) > LISTED_LINES:
+                print(f"  and {len(untied) - LISTED_LINES} more")
+            reasons.append(f"{len(untied)} spare flop inputs not tied low")
+        if reasons:
+            print(f"VERDICT FAIL scan shift: {', '.join(reasons)}")
+            return 1
 
     # Simulation
     os.makedirs(options.work, exist_ok=True)
@@ -281,8 +342,9 @@ def main():
             reasons.append(f"{off_chain} registers are on no chain")
         print(f"VERDICT FAIL scan shift: {', '.join(reasons)}")
         return 1
+    spare_text = f", {len(spare_flops)} spare flops tied low" if options.spare_figures else ""
     print(f"VERDICT PASS scan shift: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops "
-          f"shift {cycles} cycles without a wrong bit")
+          f"shift {cycles} cycles without a wrong bit{spare_text}")
     return 0
 
 

@@ -13,6 +13,13 @@ CHECK_THREADS   ?= 4
 
 OWN_CHECKS := scan-shift reset-unknowns hold-area slvt-share clock-tree start-utilization clock-slew
 
+# Layouts with spare cells (release 1.3 on) add spare-coverage, which also
+# hands the spare figures to scan-shift.
+OWN_CHECKS_EXTRA ?=
+SPARE_FIGURES    ?= doc/spare_cells.toml
+OWN_CHECKS_RUN    = $(strip $(OWN_CHECKS) $(OWN_CHECKS_EXTRA))
+SPARE_CELLS       = $(filter spare-coverage,$(OWN_CHECKS_EXTRA))
+
 # ============================================================================
 # Views
 # ============================================================================
@@ -56,12 +63,13 @@ endef
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: own-checks own-checks-cases $(addprefix check-,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-cases own-checks-spare-cases $(addprefix check-,$(OWN_CHECKS) spare-coverage)
 
 check-scan-shift:
 	python3 -B scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
-	  --work $(OWN_CHECKS_DIR)/scan-shift --simulate '$(CHECK_SIM_NETLIST)'
+	  --work $(OWN_CHECKS_DIR)/scan-shift --simulate '$(CHECK_SIM_NETLIST)'$(if $(SPARE_CELLS), \
+	  --spare-figures $(SPARE_FIGURES))
 
 # The RTL and the netlist run one after the other. A case that empties
 # FINAL_NETLIST or CHECK_DESIGN runs the other alone.
@@ -92,15 +100,18 @@ report-clock-slew:
 check-start-utilization:
 	CHECK_START_DB=$(START_DB) $(CHECK_DB_READER) scripts/check_start_utilization.tcl
 
+check-spare-coverage:
+	python3 -B scripts/check_spare_coverage.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --figures $(SPARE_FIGURES)
+
 # Every check runs, and the table gives each verdict and figure.
 # The checks read the final layout, so it is built before they start.
 own-checks: $(FLOW_BUILD)/10_final.odb
 	mkdir -p $(OWN_CHECKS_DIR)
-	for check in $(OWN_CHECKS); do \
+	for check in $(OWN_CHECKS_RUN); do \
 	  $(MAKE) --no-print-directory check-$$check > $(OWN_CHECKS_DIR)/$$check.log 2>&1; \
 	  echo $$? > $(OWN_CHECKS_DIR)/$$check.status; \
 	done
-	python3 -B scripts/own_checks_table.py $(OWN_CHECKS_DIR) $(OWN_CHECKS)
+	python3 -B scripts/own_checks_table.py $(OWN_CHECKS_DIR) $(OWN_CHECKS_RUN)
 
 # make signoff-1.0 runs the own checks beside the sign-off command.
 .PHONY: signoff-1.0
@@ -154,6 +165,47 @@ own-checks-cases:
 	done
 	$(call expect_failure,clock-tree,own_clock_tree_placed,insertion,FINAL_DEF=$(PLACED_DEF))
 	$(call expect_failure,start-utilization,own_start_before_swap,outside 53%,START_DB=$(FLOW_BUILD)/2_floorplan.odb)
+
+# Spare-cell cases, on copies of a final DEF and netlist that hold spares.
+# Each case of scripts/spare_cases.py makes one fault. The chain cut is a
+# copy of the netlist case above that passes over spare flops; the case
+# itself stays as it is, since ECO 1's copy holds tests/ and a change there
+# would rebuild ECO 1 and 2.
+CHAIN_CUT := eco/eco3/chain_cut.netlist.sed
+
+# $(call spare_case,CASE,SUFFIX,CHECK,MESSAGE) with SUFFIX def or v
+spare_case_name     = own_spare_$(subst -,_,$(1))
+spare_case_original = $(if $(filter v,$(2)),$(FINAL_NETLIST),$(FINAL_DEF))
+spare_case_copy     = $(OWN_CASES_DIR)/$(call spare_case_name,$(1)).input/final.$(2)
+spare_case_variable = $(if $(filter v,$(2)),FINAL_NETLIST,FINAL_DEF)
+
+define spare_case
+	rm -rf $(dir $(call spare_case_copy,$(1),$(2)))
+	mkdir -p $(dir $(call spare_case_copy,$(1),$(2)))
+	python3 -B scripts/spare_cases.py $(1) --input $(call spare_case_original,$(1),$(2)) \
+	  --out $(call spare_case_copy,$(1),$(2)) --lef $(CHECK_LEFS) --figures $(SPARE_FIGURES)
+	if cmp -s $(call spare_case_original,$(1),$(2)) $(call spare_case_copy,$(1),$(2)); then \
+	  echo "$(call spare_case_name,$(1)): the recipe changes nothing"; exit 1; \
+	fi
+	$(call expect_failure,$(3),$(call spare_case_name,$(1)),$(4), \
+	  $(call spare_case_variable,$(1),$(2))=$(call spare_case_copy,$(1),$(2)) OWN_CHECKS_EXTRA=spare-coverage)
+endef
+
+own-checks-spare-cases:
+	mkdir -p $(OWN_CASES_DIR)
+	$(call spare_case,gap,def,spare-coverage,beyond the radius)
+	$(call spare_case,input-live,def,spare-coverage,not tied low)
+	$(call spare_case,output-net,def,spare-coverage,output connected)
+	$(call spare_case,count,def,spare-coverage,count differs)
+	$(call spare_case,flop-input,v,scan-shift,spare flop input not tied low)
+	rm -rf $(OWN_CASES_DIR)/own_spare_chain_cut.input
+	mkdir -p $(OWN_CASES_DIR)/own_spare_chain_cut.input
+	sed -f $(CHAIN_CUT) $(FINAL_NETLIST) > $(OWN_CASES_DIR)/own_spare_chain_cut.input/final.v
+	if cmp -s $(FINAL_NETLIST) $(OWN_CASES_DIR)/own_spare_chain_cut.input/final.v; then \
+	  echo "own_spare_chain_cut: the recipe changes nothing"; exit 1; \
+	fi
+	$(call expect_failure,scan-shift,own_spare_chain_cut,$$(sed -n 's/^# expect: //p' $(CHAIN_CUT)), \
+	  FINAL_NETLIST=$(OWN_CASES_DIR)/own_spare_chain_cut.input/final.v OWN_CHECKS_EXTRA=spare-coverage)
 
 # ============================================================================
 # Analysis
