@@ -73,8 +73,14 @@ ECO3_LAYOUT := $(ECO3_DB) $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_FLO
 ECO3_INNER   = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO3_FLOW) RTL_FILES="$(ECO1_RTL)" \
                VIEWS_BUILD=$(ECO3_BUILD)/views GRADE_VIEWS=1 $(addprefix -o ,$(ECO3_LAYOUT))
 
-$(ECO3_BUILD)/views/sivash_dcb_spares.txt: eco/eco3/spare_list.py $(ECO3_FLOW)/final.def
-	mkdir -p $(dir $@)
+# The inner make takes the layout as given (-o), so it would keep views of
+# an older layout: a new layout empties the views folder first.
+$(ECO3_BUILD)/views/.layout: $(ECO3_LAYOUT)
+	rm -rf $(ECO3_BUILD)/views
+	mkdir -p $(ECO3_BUILD)/views
+	touch $@
+
+$(ECO3_BUILD)/views/sivash_dcb_spares.txt: eco/eco3/spare_list.py $(ECO3_BUILD)/views/.layout
 	python3 eco/eco3/spare_list.py $(ECO3_FLOW)/final.def > $@
 
 .PHONY: eco3-views
@@ -113,9 +119,16 @@ signoff-spare-run: $(ECO3_LAYOUT) $(ECO2_BUILD)/design.json eco3-views
 eco3-views-power: signoff-spare-run
 	$(ECO3_INNER) grade-views-power SIGNOFF_OUT=$(ECO3_SIGNOFF_OUT)
 
-# Layout picture with the clusters marked, for the run record and README
-eco3-picture: $(ECO3_LAYOUT)
-	$(ECO3_INNER) layout_picture LAYOUT_PICTURE=runs/eco3/layout.png PICTURE_MARK='spare_*'
+# Layout picture with the clusters marked, for the run record and README,
+# drawn large and averaged down as release 1.0's
+eco3-picture: $(ECO3_FLOW)/final.def eco/eco3/picture.tcl eco/eco3/mark_clusters.py flow/shrink_picture.py
+	PICTURE_DEF=$(ECO3_FLOW)/final.def PICTURE_PNG=$(ECO3_FLOW)/layout_large.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/eco3/picture.tcl \
+	  > $(ECO3_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO3_FLOW)/logs/picture.log; exit 1; }
+	python3 flow/shrink_picture.py $(ECO3_FLOW)/layout_large.png $(ECO3_FLOW)/layout_small.png 2
+	mkdir -p runs/eco3
+	python3 eco/eco3/mark_clusters.py $(ECO3_FLOW)/final.def $(ECO3_FLOW)/layout_small.png runs/eco3/layout.png
 
 signoff-spare: signoff-spare-run eco3-own-checks eco3-views-power
 signoff: signoff-spare

@@ -32,18 +32,29 @@ foreach obstruction [[block] getObstructions] {
   }
 }
 
-# Clock nets whose pins are near the slew limit, and the room kept round
-# their wires
+# Clock nets whose pins are near the slew limit, and the nets of the
+# ports, whose own wire is the first load of the views' timing models
 lassign [clock_tree] tree_cells tree_nets
 set hot_nets [clock_nets_over $tree_nets slow $hot_clock_slew]
-set warm_nets [clock_nets_over $tree_nets slow [expr {$hot_clock_slew - 5.0}]]
-set clock_bins [dict create]
-foreach row $hot_nets {
-  set net [[block] findNet [lindex $row 0]]
-  foreach shape [wire_shapes $net] {
-    bin_box clock_bins [grow_box [lindex $shape 1] [dbu $clock_spacing]]
+set clear_nets [lmap row $hot_nets {lindex $row 0}]
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend clear_nets [$net getName]
   }
 }
+set clear_nets [lsort -unique $clear_nets]
+
+# The tie routing reads the same list.
+set clear_bins [dict create]
+set file [open $report_dir/11_spares_clear.txt w]
+foreach name $clear_nets {
+  puts $file "$name $clear_spacing"
+  foreach shape [wire_shapes [[block] findNet $name]] {
+    bin_box clear_bins [grow_box [lindex $shape 1] [dbu $clear_spacing]]
+  }
+}
+close $file
 
 # ============================================================================
 # Wires of the grade
@@ -192,9 +203,8 @@ report_lines 11_spares [list \
   [format "%-30s %.2f" spare_area_um2     $spare_area] \
   [format "%-30s %.3f" spare_area_pct     [expr {100.0 * $spare_area / $cell_area}]] \
   [format "%-30s %.2f" decap_lost_um2     [expr {$decap_area_before - $decap_area_after}]] \
-  [format "%-30s %d"   hot_clock_nets     [llength $hot_nets]] \
-  [format "%-30s %s"   hot_clock_net_list [join [lmap row $hot_nets {lindex $row 0}] ,]] \
-  [format "%-30s %s"   clock_nets_over_50 [join [lmap row $warm_nets {format "%s %.1f" {*}$row}] ,]] \
+  [format "%-30s %s"   hot_clock_nets     [join [lmap row $hot_nets {format "%s %.1f" {*}$row}] ,]] \
+  [format "%-30s %d"   nets_kept_clear    [llength $clear_nets]] \
   [format "%-30s %.2f" worst_distance_um  [microns $worst_distance]] \
   [format "%-30s %s"   worst_cell         $worst_cell]]
 save_stage 11_spares 1

@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] spares.tcl]
 
 # The router moves neighbouring wires even where they are fixed, so this
 # session holds every net of the grade as special wiring and routes the tie
-# nets alone. Their wires are then spliced into the spare-cell DEF.
+# nets alone, with routing blockages round the nets kept clear. Their wires
+# are then spliced into the spare-cell DEF.
 set_thread_count $thread_count
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -21,18 +22,17 @@ file delete $report_dir/12_ties.txt
 # ============================================================================
 # Grade's wires held
 # ============================================================================
-set hot_nets {}
-set file [open $report_dir/11_spares.txt]
-foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "hot_clock_net_list"} {
-    set hot_nets [split [lindex $line 1] ,]
-  }
+# The nets that 11_spares kept clear, with their spacing
+set spacings [dict create]
+set file [open $report_dir/11_spares_clear.txt]
+foreach line [split [string trim [read $file]] \n] {
+  dict set spacings {*}$line
 }
 close $file
 
 set held 0
 set tie_nets {}
-set clock_bins [dict create]
+set clear_bins [dict create]
 foreach net [[block] getNets] {
   if {[string match spare_* [$net getName]]} {
     lappend tie_nets $net
@@ -46,7 +46,7 @@ foreach net [[block] getNets] {
     $net setSpecial
     continue
   }
-  set hot [expr {[$net getName] in $hot_nets}]
+  set spacing [expr {[dict exists $spacings [$net getName]] ? [dict get $spacings [$net getName]] : 0}]
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::dbWireShapeItr]
   set shape [odb::dbShape]
@@ -64,9 +64,9 @@ foreach net [[block] getNets] {
     } else {
       odb::dbSBox_create $swire [$shape getTechLayer] {*}$box NONE
     }
-    if {$hot} {
-      set keepout [grow_box $box [dbu $clock_spacing]]
-      bin_box clock_bins $keepout
+    if {$spacing > 0} {
+      set keepout [grow_box $box [dbu $spacing]]
+      bin_box clear_bins $keepout
       foreach layer {M2 M3} {
         odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] {*}$keepout
       }
@@ -81,8 +81,8 @@ foreach net [[block] getNets] {
 # Tie nets
 # ============================================================================
 # On M2 and M3 alone, so that they stay short and local
-# Violations that name a spare cell or tie net. The keep-outs round the hot
-# clock nets overlap other held wires, which the router lists too and which
+# Violations that name a spare cell or tie net. The blockages round the
+# nets kept clear overlap other held wires, which the router lists too and which
 # are no faults of the tie nets. A second call goes on from the first one's
 # wires where that one left some.
 proc tie_violations {} {
@@ -96,15 +96,15 @@ proc tie_violations {} {
 }
 
 set_routing_layers -signal M2-M3
-global_route -verbose
+global_route -allow_congestion -verbose
 detailed_route -output_drc $report_dir/12_ties_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 if {[tie_violations] > 0} {
   detailed_route -output_drc $report_dir/12_ties_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 }
 
-# Tie wires near the clock nets that are close to the slew limit
+# Tie wires near the nets kept clear
 set unrouted {}
-set near_clock {}
+set near_clear {}
 set length 0
 foreach net $tie_nets {
   if {[$net getWire] eq "NULL"} {
@@ -113,8 +113,8 @@ foreach net $tie_nets {
   }
   incr length [[$net getWire] getLength]
   foreach shape [wire_shapes $net] {
-    if {[box_blocked clock_bins [lindex $shape 1]]} {
-      lappend near_clock [$net getName]
+    if {[box_blocked clear_bins [lindex $shape 1]]} {
+      lappend near_clear [$net getName]
       break
     }
   }
@@ -126,11 +126,11 @@ report_lines 12_ties [list \
   [format "%-30s %.1f" tie_wire_um       [microns $length]] \
   [format "%-30s %d"   router_violations $violations] \
   [format "%-30s %d"   unrouted_nets     [llength $unrouted]] \
-  [format "%-30s %d"   near_hot_clocks   [llength $near_clock]]]
+  [format "%-30s %d"   near_nets_clear   [llength $near_clear]]]
 write_def $build_dir/12_ties_scratch.def
 
-if {[llength $near_clock] > 0} {
-  error "tie nets within $clock_spacing um of a hot clock net: $near_clock"
+if {[llength $near_clear] > 0} {
+  error "tie nets within the spacing of a net kept clear: $near_clear"
 }
 
 if {[llength $unrouted] > 0} {

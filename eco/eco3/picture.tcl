@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture with the spare clusters marked
+# Layout picture of the die for the cluster marks
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
@@ -10,10 +10,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal wires are left out, since they hide the clusters; the spares are
-# drawn in the first highlight colour.
-select -type Inst -name spare_* -highlight 0
+# Exactly the die, so that mark_clusters.py can place the marks; cells and
+# macros only, as the wires hide the clusters
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -width $::env(PICTURE_WIDTH) \
+  -area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+              [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \

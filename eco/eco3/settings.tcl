@@ -41,10 +41,13 @@ set snap_limit        8.5
 # Keep-outs
 # ============================================================================
 # Pin-access band along the notch edges, from the pins' depth and the
-# access wires of layers M4 to M7, and the spacing to clock nets whose
-# pins are already close to the slew limit
+# access wires of layers M4 to M7
 set notch_band        1.08
-set clock_spacing     1.0
+
+# Spacing of clusters and tie wires to the clock nets whose pins are close
+# to the slew limit, and to every port net, whose own wire capacitance is
+# the first load index of the views' timing models
+set clear_spacing     1.0
 
 # Clock nets over 55 ps at SS in the clock-slew check are kept clear. The
 # flow's parasitics read up to 2.5 ps below that check's on these nets

@@ -238,13 +238,13 @@ proc place_box {box x y height orient} {
 }
 
 # A site serves a spare if no V1 cut of the grade lies under it, it keeps
-# clear of the hot clock nets, and each signal pin has a free landing on
-# M2 for a V1 cut.
+# clear of the hot clock nets and the port nets, and each signal pin has
+# free landings on M2 for a V1 cut.
 proc site_serves {master x y orient} {
   set width  [$master getWidth]
   set height [$master getHeight]
   set outline [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-  if {[box_blocked v1_bins $outline] || [box_blocked clock_bins $outline]} {
+  if {[box_blocked v1_bins $outline] || [box_blocked clear_bins $outline]} {
     return 0
   }
   foreach box [master_upper_shapes $master] {
