@@ -12,6 +12,8 @@ by case against the interface specification. Rows 17 to 19 are the findings
 of the design review of the ECO 1 plan, and each is fixed in release 1.1.
 Rows 20 to 24 are the findings of the design review of the plan for the
 1200 MHz grade, S1 to S5, each fixed in the plan before ECO 2 was built.
+Rows 25 to 30 are the findings of the design review of the spare-cell plan
+of release 1.3, P1 to P6, each fixed in the plan before ECO 3 was built.
 Each fix is part of the Sivash-DCB specification or of the Sivash-DCB
 interface specification.
 
@@ -141,4 +143,43 @@ below.
                                                                                                                             failing endpoint is
                                                                                                                             ``clk_core`` to
                                                                                                                             ``clk_core``
+   25   P1: the notch keep-out    With one tap distance (25 µm) kept out  high      Only a band of 1.08 µm (four rows) is   spare-coverage own check on
+        as wide as the coverage   along the notch edges, a cell under               kept out, from the pins' depth and      the final DEF (worst 17.88
+        radius                    the south edge lies about 36 µm from              access wires. The grid's eighth row     µm at a 20 µm radius), and
+                                  any cluster, and the sender strip                 and column run along the notch edges    its failing case with a
+                                  above the write buffer has no legal               and the row through the sender strip,   cluster moved
+                                  site.                                             and the pitch of 16.40 µm leaves 3 µm
+                                                                                    of shift.
+   26   P2: every spare flop      The check fails on any register that    high      Spare flops have every input, the       scan-shift own check on the
+        fails the scan-shift      no chain passes through, so one flop              clock included, tied low. The check     1.3 layout (163 spare flops
+        check                     per cluster prints as many off-chain              counts spare_* flops apart, requires    tied low), and its failing
+                                  registers as there are clusters.                  their number and every input tied low,  cases with a functional
+                                                                                    and still fails on any other register   register off its chain and a
+                                                                                    off the chains (specification, section  spare flop input untied
+                                                                                    11).
+   27   P3: a metal fix over the  25 µm of M2 behind an x1 RVT NAND       medium    Sizes, thresholds, radius and the       the budget table of
+        coverage radius costs     costs about 30 ps at SS, against the              tracker and CAM lattice are derived     spare_budget.py, and the
+        tens of ps                grade's worst slack of 17.4 ps.                   from a 15 ps budget for the output leg  spare-coverage check at the
+                                                                                    (specification, section 17.2), which    20 µm radius
+                                                                                    also states the slack a path needs for
+                                                                                    a fix.
+   28   P4: new tie nets count    The frozen check counts every new net   medium    The [frozen] table keeps the wires and  frozen check of the 1.3
+        as rerouted               as rerouted, so a changed wire of                 vias of M1 to M7 through its layers     sign-off run; make
+                                  release 1.2 would hide among the tie              item, and its except names only         eco3-layout-check (110,319
+                                  nets.                                             spare_*. make eco3-layout-check         nets unchanged, 238 added)
+                                                                                    compares every net of 1.2 line for
+                                                                                    line.
+   29   P5: tie routing moves     1.2's M2 wires lie over the fill        high      Sites are refused where a spare pin     clock-slew own check and
+        release 1.2's wires and   sites, and the router moves                       lacks two free V1 landings on M2. No    make eco3-report-clock-slew
+        uses up the clock-pin     neighbouring nets even when fixed; ECO            cluster or tie wire comes within 1 µm   rows before and after; the
+        slew                      1's coupling alone raised the worst               of a clock net over 55 ps. Tie nets     frozen check with the wire
+                                  clock-pin slew from 52.9 to 57.9 ps.              are routed with every net of 1.2 held   layers kept
+                                                                                    as special wiring and spliced in. The
+                                                                                    final stage stops above 60 ps.
+   30   P6: the planned bad       On a square grid, a cell is at most     medium    One bad input for each clause, each     make eco3-own-checks-cases
+        input does not test the   one pitch from one of the four                    with its own message: a cluster moved   (four spare-coverage cases
+        distance rule             neighbours of a removed cluster, so               so that a cell lies beyond the radius   and two scan-shift cases,
+                                  removing one breaks no distance.                  with the counts unchanged, a spare      each failing with its
+                                                                                    input on a live net, a spare output     message)
+                                                                                    connected, a count changed.
    ===  ========================  ======================================  ========  ======================================  ============================

@@ -483,3 +483,43 @@ there in the same way, is 2.44% on VDD and 1.59% on VSS at 79.1 mW on the
 workload, with the SRAMs' power scaled with the clock (1.71 mW for each
 256x128 SRAM and 0.32 mW for the payload SRAM), against 2.29% and 1.49% at
 74.2 mW for release 1.1 (Sivash-DCB specification, section 16.3).
+
+9 Release 1.3 and its spare cells
+=================================
+
+Release 1.3 is release 1.2 with spare cells in its base layers
+(Sivash-DCB specification, section 17). Its function, ports, outline,
+pins, pin order, scan chains, clock tree and wires are those of release
+1.2, and the parent takes it in place of release 1.2 without a change.
+
+- The LEF abstract is ``views/sivash_dcb.lef``, as for releases 1.0 to
+  1.2.
+- The timing models keep the grade's library names and files,
+  ``views/1200/sivash_dcb_1200_SS.lib``, ``_TT.lib`` and ``_FF.lib``. The
+  models built from release 1.3 differ from them by up to 1.35 ps on port
+  constraints and 2.8 ps (0.5%) on clock-to-output arcs at SS, because
+  the tie wires couple onto clock and data wires (Sivash-DCB specification,
+  section 17.6). A parent that keeps the grade's models allows 1.5 ps more
+  on the block's port arcs, or takes the models that ``make eco3-views``
+  builds, under the same library names.
+- The clock, reset, link and AXI rules of section 8 hold unchanged.
+- ``make eco3-views`` builds the views into ``build/eco3/views/``, with
+  the list of spare cells ``sivash_dcb_spares.txt``: each spare's name,
+  function, threshold, place, orientation and tie net.
+
+The block holds 241 clusters of spare cells on a grid of 16.40 µm, with
+every standard cell within 20 µm (Manhattan) of a cluster's centre, and
+most cells of the tracker and the CAM within 11.2 µm. A full cluster holds two
+inverters, a buffer, a two-input NAND and NOR, two AND-ORs and one OR-AND
+of three inputs, an exclusive OR and a scan flop, each at drive x2 (the
+flop x4), with one tie-low cell. Every spare input is on its cluster's tie
+net ``spare_K_lo`` and every output is open.
+
+A metal fix of release 1.3 uses these spares in the metal layers alone.
+A path may take a fix only with enough setup slack at SS for the spare's
+legs and delay: 85 ps for one spare outside the tracker and CAM and 65 ps
+inside them, about 40 ps more for each further spare in series, and 30 ps
+(15 ps inside) for a fix that only moves a connection. A fix that uses a
+spare flop clocks it from its domain's nearest leaf net and stitches it
+into that domain's scan chain in the same change, which gives the parent
+new chain lengths in the scan description of the views.

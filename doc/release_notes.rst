@@ -2,6 +2,25 @@
 Sivash-DCB release notes
 ==========================
 
+Release 1.3, spare cells
+========================
+
+Release 1.3 is the 1200 MHz grade with 241 clusters of spare cells in its
+base layers, built as ECO 3 on the routed database of release 1.2 (the
+Sivash-DCB specification, section 17). Its function, abstract, pin order,
+clock tree and wires are those of release 1.2. It adds the scripts in
+``eco/eco3/``, the sign-off configuration ``signoff/sivash_dcb_spare.toml``,
+the spare figures ``doc/spare_cells.toml`` that two own checks read, and
+the list of spare cells among the views.
+
+Release 1.3 is not released. Its timing models, rebuilt from its layout,
+miss the grade's committed models by more than sign-off's tolerance after
+three layouts (specification, section 17.6), so the rebuilt check stays
+open in ``signoff/pending``, and its release run has not been made. The
+figures of its whole sign-off run with ``--record`` are those of the
+README and of the run record "ECO 3, spare cells, 2026-12-26" in
+``runs/``.
+
 Release 1.2, the 1200 MHz grade
 ===============================
 
@@ -29,14 +48,70 @@ grade's whole sign-off run with ``--record`` at commit 0588118, but the
 simulator's run time. The three layouts' DEFs and routed netlists equal
 those of these runs byte for byte, and the built LEF and Liberty models
 equal the committed views; the GDS files differ only in the date records
-of their headers. The figures of release 1.2 are those of the README and
-of the run record "Release run of 1.2, 2026-12-25" in ``runs/``: setup
+of their headers. The figures of release 1.2 are those of the table below
+and of the run record "Release run of 1.2, 2026-12-25" in ``runs/``: setup
 +17.4 ps at SS, hold +3.5 ps at FF, IR drop 2.44% on VDD and 1.59% on
 VSS, 79.1 mW on the workload at SS with ``clk_core`` at 0.833 ns, and the
 bench's figures of release 1.1. Against release 1.1's DEF, the frozen
 check counted 144 cells resized, which are threshold swaps, and no cell
 added, removed or moved and no net rerouted. The integration notes,
 section 8, say how the parent takes the grade in place of release 1.1.
+
+Each figure of the grade in the table below names the run that made it.
+"Release 1.2" is the release run above. Its grade figures equal those that
+``make signoff-1200-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` at commit
+0588118 wrote to ``runs/signoff.csv``. "1200 before" is the same
+configuration's slack, power and ir checks on release 1.1's layout, whose
+record is "ECO 2, the 1200 MHz grade, 2026-12-25" in ``runs/``. "1.2 own
+checks" is ``make eco2-own-checks``, which the release run ran beside the
+sign-off command on the grade's layout. The release 1.1 column is that of
+release 1.1's table.
+
+The grade, a timing ECO on the routed database of release 1.1, is set
+against release 1.1 below.
+
+.. table:: The 1200 MHz grade against release 1.1
+
+   ==================================  ==================  ====================  ============================  ===============
+   Target                              Limit               Release 1.1           1200 grade                    Run
+   ==================================  ==================  ====================  ============================  ===============
+   ``clk_core``, ``clk_fab`` periods   0.83333, 1.66666    0.889, 1.778 ns       0.8333, 1.6666 ns             release 1.2
+                                       ns at most (grade)
+   write, read lines per 1000 fabric   at least 1000       1000, 1000            1000, 1000                    release 1.2
+   cycles
+   same, one GO held behind the        at least 1000       1000.0                1000.0                        release 1.2
+   host's own snoop
+   WritePull to data, snoop to         at most 6, 5        6, 5                  6, 5                          release 1.2
+   response (cycles)
+   line and branch coverage            90% each            100%, 99.8%           100%, 99.8%                   release 1.2
+   mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    28 of 30, 19 of 20            release 1.2
+   placed cells                        none                107,763               107,763 (none added, removed  release 1.2
+                                                                                 or moved)
+   threshold swaps                     none                not applicable        144 (the frozen check's       release 1.2
+                                                                                 resized cells)
+   setup slack before repair, func,    0 ps or more        not applicable        -18.3 ps, 34 endpoints        1200 before
+   SS, at 1.2 GHz
+   setup slack, every mode and corner  0 ps or more        +37.3 ps (func, SS)   +17.4 ps (func, SS)           release 1.2
+   hold slack, every mode and corner   0 ps or more        +3.5 ps (FF)          +3.5 ps (FF)                  release 1.2
+   router faults                       0                   0                     0                             release 1.2
+   DRC, LVS                            clean               pass, pass            pass, pass                    release 1.2
+   static IR drop per rail             at most 3%          2.29% VDD, 1.49% VSS  2.44% VDD, 1.59% VSS          release 1.2
+   power on the workload at SS         none                74.2 mW               79.1 mW                       release 1.2
+   ports, logic, pins, outline, clock  unchanged           all but logic         all unchanged against 1.1     release 1.2
+   tree                                                    unchanged against     (frozen check)
+                                                           1.0
+   clk_core insertion, skew (SS)       350 ps, 80 ps       325.6 ps, 30.3 ps     325.6 ps, 30.3 ps             1.2 own checks
+   clock-pin transition                60 ps               57.9 ps (SS)          57.9 ps (SS)                  1.2 own checks
+   hold cells, share of cell area      at most 10%         4.43%                 4.43%                         1.2 own checks
+   SLVT share of cells                 at most 28%         6.23%                 6.29%                         1.2 own checks
+   sign-off verdict                    SIGNOFF PASS        SIGNOFF PASS          SIGNOFF PASS                  release 1.2
+   ==================================  ==================  ====================  ============================  ===============
+
+In release 1.2, ``make signoff`` ran release 1.1's configuration and the
+grade's, and release 1.0's configuration had the target ``make
+signoff-1.0``. At commit c41aaea, the release run of 1.2, it ran those two
+side by side with three jobs each, in 4 h 50 min, and memory in use peaked
+at 41.5 GB (the run record "Release run of 1.2, 2026-12-25").
 
 Release 1.2 holds the open items of release 1.1. Its setup margin at SS is
 17.4 ps, against 37.3 ps in release 1.1, and its clock-pin transition is
@@ -62,18 +137,65 @@ side by side. Both ended in SIGNOFF PASS under the release bars, with
 nothing on the pending list, and the own checks of both blocks passed.
 Each record check compared its run's figures with ``runs/signoff.csv`` and
 passed. Read from the reports, the figures of both equal those of the
-release run of 1.0 and of the whole ECO sign-off run at commit 3b63b38, but
-the simulator's run time. Both blocks' DEFs, routed netlists, LEF and
+release run of 1.0 and of the whole ECO sign-off run at commit 3b63b38,
+but the simulator's run time. Both blocks' DEFs, routed netlists, LEF and
 Liberty models equal those of these two runs byte for byte, and the
 committed views too; the GDS files differ only in the date records of
-their headers. The figures of release 1.1 are those of the README and of
-the run record "Release run of 1.1, 2026-12-25" in ``runs/``: setup +37.3
-ps at SS, hold +3.5 ps at FF, IR drop 2.29% on VDD and 1.49% on VSS, 74.2
-mW on the workload at SS, 1000.0 write lines per 1000 fabric cycles with
-one GO held behind the host's own snoop, and 999.8 with that response sent
-as one late GO_WritePull. Against the routed database of release 1.0, the
-frozen check counted 2,048 cells added, 471 removed, 0 resized, 0 moved
-and 5,104 nets rerouted.
+their headers. The figures of release 1.1 are those of the table below and
+of the run record "Release run of 1.1, 2026-12-25" in ``runs/``: setup
++37.3 ps at SS, hold +3.5 ps at FF, IR drop 2.29% on VDD and 1.49% on VSS,
+74.2 mW on the workload at SS, 1000.0 write lines per 1000 fabric cycles
+with one GO held behind the host's own snoop, and 999.8 with that response
+sent as one late GO_WritePull. Against the routed database of release 1.0,
+the frozen check counted 2,048 cells added, 471 removed, 0 resized, 0
+moved and 5,104 nets rerouted.
+
+Each figure in the table below names the run that made it. "Release 1.1"
+is the release run above, which built both blocks. Its ECO figures equal
+those that the whole ECO sign-off run at commit 3b63b38 wrote to
+``runs/signoff.csv`` (the run record "ECO 1, 2026-12-25", section 5.3).
+"1.1 own checks" is ``make eco1-own-checks``, which the same make call ran
+beside the sign-off command on the ECO'd layout.
+
+ECO 1, built as a script on the routed database of release 1.0, is set
+against release 1.0 below.
+
+.. table:: Release 1.1 against release 1.0
+
+   ==================================  ==================  ====================  ============================  ===============
+   Target                              Limit               Release 1.0           ECO 1                         Run
+   ==================================  ==================  ====================  ============================  ===============
+   write lines per 1000 fabric cycles  at least 1000       1000                  1000                          release 1.1
+   same, one GO held behind the        at least 1000       known weakness        1000.0                        release 1.1
+   host's own snoop
+   same, held as one late              none                not applicable        999.8                         release 1.1
+   GO_WritePull
+   read lines per 1000 fabric cycles   at least 1000       1000                  1000                          release 1.1
+   WritePull to first D2H data         at most 6 cycles    6                     6                             release 1.1
+   snoop to response                   at most 5 cycles    5                     5                             release 1.1
+   line and branch coverage            90% each            100%, 99.8%           100%, 99.8%                   release 1.1
+   mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    28 of 30, 19 of 20            release 1.1
+   placed cells                        none                106,186               107,763 (2,048 added, 471     release 1.1
+                                                                                 removed)
+   start cells resized, moved          none                not applicable        0, 0                          release 1.1
+   setup slack, every mode and corner  0 ps or more        +45.9 ps (func, SS)   +37.3 ps (func, SS)           release 1.1
+   hold slack, every mode and corner   0 ps or more        +3.5 ps (FF)          +3.5 ps (FF)                  release 1.1
+   router faults                       0                   0                     0                             release 1.1
+   DRC, LVS                            clean               pass, pass            pass, pass                    release 1.1
+   static IR drop per rail             at most 3%          2.29% VDD, 1.49% VSS  2.29% VDD, 1.49% VSS          release 1.1
+   power on the workload at SS         none                73.5 mW               74.2 mW                       release 1.1
+   ports, pins, outline, clock tree    unchanged           not applicable        unchanged (frozen check)      release 1.1
+   clk_core insertion, skew (SS)       350 ps, 80 ps       321.8 ps, 27.7 ps     325.6 ps, 30.3 ps             1.1 own checks
+   clock-pin transition                60 ps               53.0 ps (SS)          57.9 ps (SS)                  1.1 own checks
+   hold cells, share of cell area      at most 10%         4.47%                 4.43%                         1.1 own checks
+   SLVT share of cells                 at most 28%         5.30%                 6.23%                         1.1 own checks
+   sign-off verdict                    SIGNOFF PASS        SIGNOFF PASS          SIGNOFF PASS                  release 1.1
+   ==================================  ==================  ====================  ============================  ===============
+
+At commit eb7b1a9, the release run of 1.1, ``make signoff`` ran release
+1.0's and release 1.1's configurations side by side with three jobs each,
+and memory in use peaked at 35.0 GB of 47 GB (the run record "Release run
+of 1.1, 2026-12-25").
 
 Release 1.1 holds the open items of release 1.0 below. Its clock-pin
 transition is 57.9 ps at SS against the limit of 60 ps (53.0 ps in
@@ -99,10 +221,67 @@ commit ef56fed recorded in ``runs/signoff.csv``, but the simulator's run
 time. Its DEF, routed netlist, parasitics, constraints, Liberty models
 and LEF equal that run's byte for byte; the figures file differs, since it
 names the commit and now gives the power. The
-figures are those of the README and of the run record "Release run,
+figures are those of the table below and of the run record "Release run,
 2026-12-24" in ``runs/``: setup +45.9 ps at SS, hold +3.5 ps at FF, IR
 drop 2.29% on VDD and 1.49% on VSS, 73.5 mW on the workload at SS, and a
 die of 70,013 µm².
+
+.. image:: layout.png
+   :width: 300
+
+The picture shows the routed layout of commit ef56fed, with the notch kept
+free by routing blockages. The release run of commit 2d5cb4e rebuilt that
+layout with the same DEF, byte for byte.
+
+The targets are the Sivash-DCB implementation specification's, held in
+``signoff/sivash_dcb.limits.toml``. Each figure in the table below names
+the run that made it. "Release" is the release run above. The final run of
+commit ef56fed, ``make -k -j3 signoff SIGNOFF_FLAGS=--record``, wrote the
+release 1.0 rows of ``runs/signoff.csv`` ("Sign-off closure, 2026-12-24",
+section 7). "Own checks" is ``make own-checks``, which the release run's
+make call ran beside the sign-off command on the same layout. The block is
+flat, so timing across a hierarchy does not apply.
+
+Release 1.0 is measured against its targets below.
+
+.. table:: Targets against measured results of release 1.0
+
+   ==================================  ==================  ====================  ==========
+   Target                              Limit               Measured              Run
+   ==================================  ==================  ====================  ==========
+   write lines per 1000 fabric cycles  at least 1000       1000                  release
+   read lines per 1000 fabric cycles   at least 1000       1000                  release
+   WritePull to first D2H data         at most 6 cycles    6                     release
+   snoop to response                   at most 5 cycles    5                     release
+   line and branch coverage            90% each            100%, 99.8%           release
+   mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    release
+   standard cells                      at most 100,000     83,783 (synthesis)    release
+   die area (bounding square)          at most 70,014      70,013 µm²            release
+   utilization of the L at placement   53%                 52.93% (S 264.60 µm)  own checks
+   setup slack, every mode and corner  0 ps or more        +45.9 ps (func, SS)   release
+   hold slack, every mode and corner   0 ps or more        +3.5 ps (FF)          release
+   clk_core insertion, skew (SS)       350 ps, 80 ps       321.8 ps, 27.7 ps     own checks
+   clk_fab insertion, skew (SS)        350 ps, 80 ps       308.7 ps, 13.9 ps     own checks
+   clk_fab against clk_core at the     20 ps               0.5 ps SS, 0.0 ps FF  own checks
+   crossing registers
+   clock-pin transition                60 ps               53.0 ps (SS)          own checks
+   hold cells, share of cell area      at most 10%         4.47%                 own checks
+   SLVT share of cells                 at most 28%         5.30%                 own checks
+   scan shift through 20 chains        no wrong bit        0 wrong bits          own checks
+   control outputs known after reset   all                 all (RTL, netlist)    own checks
+   router faults                       0                   0                     release
+   DRC, LVS                            clean               pass, pass            release
+   static IR drop per rail             at most 3%          2.29% VDD, 1.49% VSS  release
+   power on the workload at SS         none                73.5 mW               release
+   sign-off verdict                    SIGNOFF PASS        SIGNOFF PASS          release
+   ==================================  ==================  ====================  ==========
+
+The first estimate of about 50,000 standard cells did not hold. The frozen
+RTL has 83,783, because every flop of the kit with a scan twin has only an
+inverted output and a tracker entry costs about 400 cells in flops, and
+the tracker depth of 72 is what the DMA write rate during a page flip
+needs (the Sivash-DCB specification, sections 4 and 6.1). Figures that rest
+on the typical-only SRAM models are estimates.
 
 The views below are built by ``make views`` from the routed database.
 

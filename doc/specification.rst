@@ -17,13 +17,15 @@ first area estimate or on the typical-only SRAM models, and are replaced by
 measured ones as the runs in ``runs/`` report them.
 
 This edition describes release 1.1, which is release 1.0 with ECO 1
-(section 15), and release 1.2, which is release 1.1 at 1.2 GHz (the 1200
-grade, section 16). ECO 1 adds the combined GO_WritePull response and
-changes only the tracker's response decode, so every section but those
-that name ECO 1 or release 1.0 holds for both releases; ECO 2 changes only
-cells' threshold voltage, and section 16 gives the grade's clocks and
-figures. The cell counts and areas
-outside section 15 are those of release 1.0.
+(section 15), release 1.2, which is release 1.1 at 1.2 GHz (the 1200
+grade, section 16), and release 1.3, which is release 1.2 with spare cells
+in its base layers (ECO 3, section 17). ECO 1 adds the combined
+GO_WritePull response and changes only the tracker's response decode, so
+every section but those that name ECO 1 or release 1.0 holds for all
+three; ECO 2 changes only cells' threshold voltage, and section 16 gives
+the grade's clocks and figures; ECO 3 adds spare cells that drive nothing.
+The cell counts and areas outside sections 15 and 17 are those of release
+1.0.
 
 1 Function
 ==========
@@ -713,6 +715,16 @@ No chain ends on the first stage of a synchronizer, because the last flop of
 a chain drives the long wire to its ``scan_out`` pin and the first stage
 needs a short, lightly loaded output to resolve. ``scan_en`` is driven by a
 separate buffer tree, and in the shift mode all clock pins run at 100 MHz.
+
+The spare flops of release 1.3 (section 17) are on no chain. An unused
+spare flop is not a functional register: its clock, data, scan input and
+scan enable are tied low, it is never clocked, and its output drives
+nothing, so it holds no state that a test could observe. The scan-shift
+own check counts the ``spare_*`` flops apart, requires their number to be
+that of section 17.5 with every input tied low, and still fails on any
+other register off the chains. A metal fix that uses a spare flop clocks
+it from the nearest leaf net of its domain's tree and stitches it into
+that domain's chain in the same metal change.
 
 12 Timing budgets
 =================
@@ -1601,3 +1613,237 @@ The open items of release 1.1 (section 13.5, the typical-only SRAM models
 and the parent grid's feed points) hold for the grade. Its setup margin at
 SS is 17.4 ps, against 37.3 ps in release 1.1, and the clock-pin slew
 keeps 2.1 ps to its limit, as in release 1.1.
+
+17 Spare cells
+==============
+
+Release 1.3 is the 1200 grade with spare cells in its base layers, so that
+a later change of function can be made in the metal layers alone. Its
+function, timing, abstract, pin order and clock tree are those of release
+1.2, and the parent takes it in place of release 1.2 without a change. It
+is built as ECO 3, a placement ECO on the routed database of release 1.2,
+and its sign-off configuration is ``signoff/sivash_dcb_spare.toml``. The
+figures that the own checks hold the layout to are kept in
+``doc/spare_cells.toml``.
+
+17.1 Mix
+--------
+
+A metal fix of this block most often adds or removes a term of an enable
+or accept condition, turns a polarity, changes a constant or re-encodes a
+message field, and less often adds a register. The spare mix follows the
+block's own control logic: the fan-in of the 8,912 registers of the
+tracker (without the stored line data), the CAM, the link request and
+response logic (without the payloads), the bias walker and the APB
+registers, back to the next register, port or SRAM. The table gives its
+31,512 gates by the spare that would stand in for them, as
+``eco/eco3/spare_mix.py`` counts them on ECO 1's synthesized netlist.
+
+.. table:: Control logic by function
+
+   ==========================  ========  =======  ==============================
+   Function                    Gates     Share    Spare
+   ==========================  ========  =======  ==============================
+   inverter                    7,738     24.6%    ``INVx2``
+   AND, NAND                   4,461     14.2%    ``NAND2x2``
+   OR, NOR                     3,552     11.3%    ``NOR2x2``
+   AND-OR (AO21 to AO332)      10,022    31.8%    ``AO21x2``
+   OR-AND (OA21 to OA332)      5,522     17.5%    ``OA21x2``
+   exclusive OR, adder         138       0.4%     ``XOR2x2``
+   buffer                      79        0.3%     ``BUFx2``
+   ==========================  ========  =======  ==============================
+
+A cluster holds nine logic spares. One exclusive OR and one buffer are
+always kept, the first for a re-encoded field and the second for a long
+leg, and the other seven follow the shares of the five large groups by
+largest remainder: two inverters, one NAND, one NOR, two AND-ORs and one
+OR-AND. Registers are 22% of the control cells, but a fix adds one far
+less often than a gate, so a cluster of the base grid (section 17.3) adds
+one scan flop of the design's kind (``SDFH``) and the clusters of the
+tracker and CAM lattice add none. Each cluster has one ``TIELOx1`` tie
+cell.
+
+Every input of a spare, the flop's clock, data, scan input and scan enable
+included, is tied low through its cluster's tie cell, never to a rail, and
+every output is open. A spare cell is named ``spare_K_FUNCTION`` with K the
+cluster's index, its tie cell ``spare_K_tie`` and its tie net
+``spare_K_lo``.
+
+17.2 Delay budget
+-----------------
+
+A metal fix cannot change a spare's size or threshold, since both are set
+in the base layers, so the delay of a fix is fixed now. The output leg of
+a spare at the coverage radius may cost at most 15 ps at SS. Its cost is
+the cell's delay rise from its load slope plus the wire's own RC, on M2
+of the kit's wire model (0.185 fF and 46.2 Ω per µm), with the far end on
+one input and a 20 ps input slew. ``eco/eco3/spare_budget.py`` reads
+both from the SS Liberty. The table gives the leg at 20 µm and the
+longest leg within 15 ps.
+
+.. table:: Output leg at SS
+
+   ===============  ===================  ===================  ==================
+   Spare            RVT: leg at 20 µm,   LVT: leg at 20 µm,   Chosen
+                    reach                reach
+   ===============  ===================  ===================  ==================
+   ``INVx1``        26.2 ps, 11.5 µm     21.9 ps, 13.5 µm     no
+   ``INVx2``        15.0 ps, 19.5 µm     13.2 ps, 22.5 µm     LVT
+   ``BUFx2``        13.5 ps, 22.0 µm     11.2 ps, 26.0 µm     RVT
+   ``NAND2x1``      26.6 ps, 11.5 µm     21.5 ps, 14.0 µm     no
+   ``NAND2x2``      15.6 ps, 19.0 µm     13.1 ps, 22.5 µm     LVT
+   ``NOR2x2``       15.5 ps, 19.0 µm     12.9 ps, 22.5 µm     LVT
+   ``AO21x2``       15.0 ps, 20.0 µm     12.4 ps, 23.5 µm     RVT
+   ``OA21x2``       14.9 ps, 20.0 µm     12.2 ps, 24.0 µm     RVT
+   ``XOR2x2``       16.9 ps, 17.5 µm     13.9 ps, 21.5 µm     LVT
+   ``SDFHx2``       24.1 ps, 11.5 µm     18.4 ps, 16.0 µm     no
+   ``SDFHx4``       13.0 ps, 22.5 µm     10.3 ps, 27.5 µm     RVT
+   ===============  ===================  ===================  ==================
+
+The x1 cells reach about 12 µm, which would need four times the clusters
+of a 20 µm radius, so the spares are x2 and the flop x4. The coverage
+radius is 20 µm (Manhattan, from a cell's centre to a cluster's centre),
+the largest at which every x2 logic spare meets the budget in LVT. Each
+spare is RVT where RVT meets 15 ps at 20 µm, for its lower leakage, and
+LVT otherwise. Of the 2,331 spares 1,205 (51.7%) are LVT, and none is
+SLVT.
+
+The input leg of a fix loads the old driver. Behind an x1 RVT driver it
+costs 26.6 ps at 20 µm and 14.6 ps at 11.2 µm. The tracker and the CAM
+hold the grade's worst paths (section 16.3), so there a centred lattice
+doubles the clusters and brings the radius down to 11.2 µm (section
+17.3). The output leg there costs at most 8.3 ps.
+
+A path may take a metal fix only with enough setup slack at SS for the
+legs and the spare's own delay into one input (10.4 ps for ``INVx2``,
+38.7 ps for ``AO21x2``, 39.2 ps for ``XOR2x2``). A fix with one spare
+needs at least 85 ps of slack outside the tracker and CAM lattice and 65
+ps inside it, and each further spare in series about 40 ps more. A fix
+that only moves an existing connection needs the input leg, 30 ps and
+15 ps. A spare flop's clock-to-output is 72 ps at SS, and its clock and
+hold must be timed with the fix. The grade's worst paths, at +17.4 ps,
+can take no fix without new timing closure.
+
+17.3 Placement
+--------------
+
+Clusters lie on a square grid over the L's standard-cell area. A cluster
+may sit up to 3 µm from its grid point, where free sites allow, so the
+pitch is at most 17 µm (the radius less that shift). The core's side of
+262.44 µm is cut into 16 squares of 16.40 µm, with the outer points half
+a square from the edges. In the tracker and CAM (x from 22 to 176 µm, y
+below the notch) a second lattice puts a cluster at the centre of each
+square, which brings the radius there to 8.2 + 3 = 11.2 µm.
+
+A grid point inside a keep-out moves to the nearest free spot within half
+a pitch, or is dropped. The keep-outs are the macros with their 2 µm
+halo, and the notch with a band of 1.08 µm (four rows) along its edges.
+The notch pins reach 0.192 µm into the core on M4 to M7, behind a gap of
+0.096 µm in the notch blockage, and their wires step down to M2 within
+the next few tracks, so four rows leave their access wires room without
+giving up the cells beside the edges. The grid's eighth row and column
+(y and x of 124.08 µm) run along the notch's south and west edges, and the
+row runs through the D2H data sender's strip above the write buffer (y from
+110 to 131 µm); the centred lattice adds a second row under the south edge
+for x below 176 µm.
+
+A spare takes only sites that fill or decap holds. No standard cell, tap
+or macro of release 1.2 moves, changes size or is removed. A site is
+refused where a V1 cut of release 1.2 lies under the cell, where one of
+its M2 or V1 shapes comes within 36 nm of an M2 shape of release 1.2, or
+where a signal pin has fewer than two free landings for a V1 cut on an M2
+track (no M2 shape within 108 nm along the track or 36 nm across it),
+because release 1.2's M2 wires were laid over the empty sites before fill
+and the router refuses a pin that they shut in. Within 1.5 µm of its grid
+point a cluster takes the spot whose 3 µm square has the least M2 and M3
+wire of release 1.2, and each cell, widest first, the nearest free site
+that serves it. No cluster comes within 1 µm of a clock net whose clock
+pins exceed 55 ps at SS in the clock-slew check (``clknet_0__031462_`` and
+``clknet_0__031490_`` in release 1.2), because ECO 1 raised the worst
+clock-pin slew by coupling alone, nor of a port's net, whose own wire
+capacitance the views' timing models take as their first load index.
+Where a cluster does not fit, it goes without its flop, and then with its
+spot sought within 3 µm of the grid point. Fill and decap are put back
+around the clusters.
+
+17.4 Tie nets
+-------------
+
+The tie nets are short and local, on M2 and M3. The router moves
+neighbouring wires and clock trunks even when they are marked fixed, so
+the tie nets are routed in a session of their own from the spare-cell DEF
+in which every net of release 1.2 is held as special wiring, with routing
+blockages of 1 µm round the clock and port nets above. Their wires are then
+spliced into the ECO's DEF, and every net of release 1.2 keeps its DEF
+entry line for line (``make eco3-layout-check``). The clock-pin slew at SS
+after the tie routing is a stop condition of the ECO script: the final
+stage fails above the 60 ps limit.
+
+17.5 Results
+------------
+
+The figures come from the run record "ECO 3, spare cells, 2026-12-26" in
+``runs/``.
+
+.. table:: Spare cells of release 1.3
+
+   ====================================  ==================================
+   Item                                  Release 1.3
+   ====================================  ==================================
+   grid points, base and centred         256 and 72
+   points in a keep-out, without room    84, 3
+   clusters                              241, 162 of them with a flop
+   base-grid clusters without room for   7
+   the flop
+   clusters with their spot moved to     4
+   within 3 µm
+   spare cells by master                 482 ``INVx2_L``, 241 ``BUFx2_R``,
+                                         241 ``NAND2x2_L``, 241
+                                         ``NOR2x2_L``, 482 ``AO21x2_R``, 241
+                                         ``OA21x2_R``, 241 ``XOR2x2_L``,
+                                         162 ``SDFHx4_R``, 241 ``TIELOx1_R``
+   spare area                            312.2 µm², 1.69% of release 1.2's
+                                         standard-cell area
+   decap area lost                       341.7 µm²
+   worst distance to a cluster           18.19 µm (radius 20 µm)
+   tracker and CAM within 11.2 µm        95% of their cells
+   tie nets, wire                        241, 1,557 µm on M2 and M3
+   ====================================  ==================================
+
+The spare area is above the aim of about 1%, because the centred lattice
+of the tracker and CAM adds about 70 clusters, and within the cap of 2%. Three
+centred points in the middle of the tracker found no site that serves,
+so around them cells lie up to 18.1 µm from a cluster, and a fix there
+needs the slack of the base grid (section 17.2).
+
+17.6 Timing models and open item
+--------------------------------
+
+The parent keeps the grade's timing models, so the models rebuilt from
+release 1.3 must equal them within sign-off's tolerance of 1% or 0.5 ps.
+They do not. The tie wires couple onto the wires beside them, and 5,904
+nets of release 1.2 gain up to 0.22 fF each in extraction, 438 of them
+clock nets, whose arrivals move every arc of the models slightly. Three
+layouts were built:
+
+.. table:: Timing models of release 1.3 against the grade's, SS
+
+   =======================================  ==============  ==================  ===============
+   Layout                                   Clusters        Tables of another   Values beyond
+                                                            shape               1% or 0.5 ps
+   =======================================  ==============  ==================  ===============
+   1: hot clock nets kept 1 µm clear        238             159                 243
+   2: port nets kept 1 µm clear as well     241             3                   290
+   3: clock tree and port paths kept        85 (coverage    not built           not built
+   0.5 µm clear as well                     fails)
+   =======================================  ==============  ==================  ===============
+
+A table of another shape comes from the model writer, which keeps only the
+load points that a table needs and so drops one where a delay moves by a
+fraction of a picosecond. The largest value changes of layout 2 are 1.35
+ps on the setup and hold constraints of ``axi_wdata[1]`` and 2.8 ps (0.5%)
+on the clock-to-output of ``axi_rdata[7]``. Layout 2 is release 1.3, and
+the rebuilt check stays open in ``signoff/pending``: release 1.3 is not
+signed off. A parent that takes release 1.3 with the grade's models must
+allow 1.5 ps more on the block's port arcs, or use the models that ``make
+eco3-views`` builds.

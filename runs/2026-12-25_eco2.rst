@@ -174,13 +174,12 @@ eco2-layout`` in the same folder then ran all four stages again and wrote
 the same DEF, routed netlist and parasitics byte for byte.
 
 ``make eco2-layout-check`` runs the equivalence job of ECO 1 between
-release 1.1's routed netlist and the grade's, with ``scan_en`` held low
-and the scan outputs taken off both. It listed no point, and the checker
-proved the two equal register by register:
-
-.. code-block:: text
-
-   [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming inputs held at constants: scan_en=0; control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 9
+release 1.1's routed netlist and the grade's, with the scan outputs taken
+off both. It listed no point. The grade's routed netlist and release 1.1's
+were proved equivalent register by register, with ``scan_en`` held at 0,
+glitches on clocks and resets not looked for, and the nine SRAM macros
+compared at their pins alone. The checker's verdict is kept in
+``tools/logs/eco2_layout_check.txt``.
 
 The sign-off run's equiv and rtl checks prove the grade's netlist equal to
 ECO 1's patched RTL (section 9).
