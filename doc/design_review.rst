@@ -164,11 +164,11 @@ below.
                                                                                     also states the slack a path needs for
                                                                                     a fix.
    28   P4: new tie nets count    The frozen check counts every new net   medium    The [frozen] table keeps the wires and  frozen check of the 1.3
-        as rerouted               as rerouted, so a changed wire of                 vias of M1 to M7 through its layers     sign-off run; make
-                                  release 1.2 would hide among the tie              item, and its except names only         eco3-layout-check (110,319
-                                  nets.                                             spare_*. make eco3-layout-check         nets unchanged, 238 added)
-                                                                                    compares every net of 1.2 line for
-                                                                                    line.
+        as rerouted               as rerouted, so a changed wire of                 vias of M1 to M7 through its layers     sign-off run (21 of 21
+                                  release 1.2 would hide among the tie              item, and its except names only         items; 241 nets rerouted,
+                                  nets.                                             spare_*. make eco3-layout-check         all of them tie nets); make
+                                                                                    compares every net of 1.2 line for      eco3-layout-check (110,319
+                                                                                    line.                                   nets unchanged, 241 added)
    29   P5: tie routing moves     1.2's M2 wires lie over the fill        high      Sites are refused where a spare pin     clock-slew own check and
         release 1.2's wires and   sites, and the router moves                       lacks two free V1 landings on M2. No    make eco3-report-clock-slew
         uses up the clock-pin     neighbouring nets even when fixed; ECO            cluster or tie wire comes within 1 µm   rows before and after; the

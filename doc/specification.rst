@@ -1665,9 +1665,10 @@ cell.
 
 Every input of a spare, the flop's clock, data, scan input and scan enable
 included, is tied low through its cluster's tie cell, never to a rail, and
-every output is open. A spare cell is named ``spare_K_FUNCTION`` with K the
-cluster's index, its tie cell ``spare_K_tie`` and its tie net
-``spare_K_lo``.
+every output is open. A spare cell is named ``spare_K_FUNCTIONn``, with K
+the cluster's index and n the spare's number among those of its function
+in the cluster (``spare_012_ao211`` is cluster 12's second AND-OR). The
+tie cell is ``spare_K_tie`` and the tie net ``spare_K_lo``.
 
 17.2 Delay budget
 -----------------

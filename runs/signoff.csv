@@ -56,3 +56,23 @@ sivash_dcb_eco1,setup_slack_ns,0.037313
 sivash_dcb_eco1,synth_cells,84336
 sivash_dcb_eco1,timed_endpoints,155671
 sivash_dcb_eco1,wire_length_um,983698
+sivash_dcb_spare,bench_held_go_write_lines_per_kcycle,1000
+sivash_dcb_spare,bench_late_combined_write_lines_per_kcycle,999.8
+sivash_dcb_spare,bench_pull_to_data_cycles,6
+sivash_dcb_spare,bench_read_lines_per_kcycle,1000
+sivash_dcb_spare,bench_snoop_response_cycles,5
+sivash_dcb_spare,bench_write_lines_per_kcycle,1000
+sivash_dcb_spare,cell_area_um2,18815.3
+sivash_dcb_spare,core_area_um2,68874.8
+sivash_dcb_spare,die_area_um2,70013.2
+sivash_dcb_spare,excepted_endpoints,272
+sivash_dcb_spare,exceptions,7
+sivash_dcb_spare,hold_slack_ns,0.003538
+sivash_dcb_spare,late_combined,999.8
+sivash_dcb_spare,max_delays_ns,12.4999
+sivash_dcb_spare,period_ns,0.8333
+sivash_dcb_spare,power_mw,79.0706
+sivash_dcb_spare,setup_slack_ns,0.01739
+sivash_dcb_spare,synth_cells,84336
+sivash_dcb_spare,timed_endpoints,155671
+sivash_dcb_spare,wire_length_um,985255
