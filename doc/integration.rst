@@ -204,13 +204,15 @@ must not time these arcs as synchronous paths.
 3.1 Credits
 -----------
 
-The bridge advertises six H2D data credits and returns a credit as each
-line leaves its four-line landing buffer. The link layer's part of the
-credit loop runs from the cycle in which a credit pulse is at the bridge's
-pin to the cycle in which the data message that uses it is at the pins,
-and must be at most 10 core cycles. The bridge's part adds 2 core cycles, so
-each credit comes back within 12 core cycles (six fabric cycles) and the six
-credits carry one line per fabric cycle.
+The bridge advertises six H2D data credits. It returns a credit as its
+line lands in the four-line landing buffer while the lines that the credits
+outside can still bring fit that buffer, and otherwise holds the credit
+until the buffer drains. The link layer's part of the credit loop runs from
+the cycle in which a credit pulse is at the bridge's pin to the cycle in
+which the data message that uses it is at the pins, and must be at most 10
+core cycles. While the lines arrive one per fabric cycle the bridge's part
+adds 2 core cycles, so each credit comes back within 12 core cycles (six
+fabric cycles) and the six credits carry one line per fabric cycle.
 
 In the other direction the link layer must advertise enough D2H credits to
 cover its credit loop at each channel's rate. The request channel

@@ -63,7 +63,10 @@ credits on each D2H channel.
    ==============  =======  ========================================================
    H2D request     8        the snoop leaves the snoop queue for the CAM search
    H2D response    12       the response has been matched, one cycle after capture
-   H2D data        6        the line leaves the landing buffer for the read buffer
+   H2D data        6        the line lands in the landing buffer, while the lines
+                            that the credits outside can still bring fit its four
+                            lines. Otherwise the credit is held, and held credits
+                            go back one per core cycle as the buffer drains.
    ==============  =======  ========================================================
 
 After its own reset ends, each side must wait at least eight core cycles
@@ -77,8 +80,10 @@ The link layer's part of the H2D data credit loop, from the cycle in which
 a credit pulse is at the bridge's pin to the cycle in which the data message
 that uses it is at the pins, must be at most 10 core cycles. The bridge's
 part, from a line at the pins to its credit pulse at the pin, is 2 core
-cycles while the read buffer takes one line per fabric cycle, so six
-credits carry one line per fabric cycle.
+cycles for a credit that goes back as its line lands. Every credit does so
+while the lines arrive one per fabric cycle, so six credits carry one line
+per fabric cycle. A held credit goes back later, and after a burst of six
+lines a credit can reach the pin 7 core cycles after its line.
 
 2.2 Ports
 ---------
@@ -182,7 +187,7 @@ The H2D response opcodes are given below.
 
 On a WritePull the bridge sends one D2H data message carrying the pull's
 UQID, the line and its byte enables. The byte enables are all set for
-ItoMWr and DirtyEvict and equal the AXI write strobes for WOWrInv. A write
+ItoMWr and equal the AXI write strobes for WOWrInv and DirtyEvict. A write
 retires once its GO and its WritePull have both arrived and the line has
 been handed to the D2H data sender, from which it always leaves. Without
 contention, the D2H data message leaves the pins at most 6 core cycles
@@ -209,8 +214,8 @@ included. The cases in which a response is dropped are given below.
    ============  =====================================================================
    Response      Dropped and counted when its CQID names
    ============  =====================================================================
-   any opcode    a read slot, a free entry, or an entry whose request has not left
-                 the pins
+   any opcode    a read slot, a free entry, an entry number of TRACKER_DEPTH or
+                 more, or an entry whose request has not left the pins
    GO            an entry that already has its GO
    WritePull     a walk entry, or an entry that already has its WritePull
    GO_WritePull  a walk entry, or an entry that already has its GO or its WritePull
@@ -370,9 +375,12 @@ each ID, and in any order between IDs. RLAST is set on the last beat of
 each burst.
 
 The slave accepts at most one AW, one W and one AR transfer in each fabric
-cycle. At most 64 write bursts can be outstanding from AW to B, and the
-write buffer holds 256 lines. The read buffer holds 256 lines, one per read
-line from its RdCurr to its beat on R. The slave splits one read burst at a
+cycle. Up to 64 write bursts can be outstanding from AW until their B is
+offered, so 65 while a B waits for ``axi_bready``, and the write buffer
+holds 256 lines. The read buffer holds 256 lines, one for each read line
+from its RdCurr until the line leaves the buffer for the R channel, where up
+to four lines wait for ``axi_rready``. Up to 260 RdCurr can therefore be
+outstanding without an R handshake. The slave splits one read burst at a
 time and holds two more AR transfers, so the lines of accepted bursts wait
 in the slave while no slot is free, and ``axi_arready`` falls while both
 AR places are taken. Beyond these limits the ready signals stay low.
@@ -387,7 +395,7 @@ leaves reset, and an access phase in that cycle is extended by one cycle.
 
 An access to an address that is not listed, or a write to a read-only
 register, sets ``apb_pslverr``. Such a read returns 0 and such a write
-changes nothing.
+changes nothing. A read of ``WALK_CMD`` returns 0 without an error.
 
 .. table:: APB ports
 
@@ -422,6 +430,10 @@ changes nothing.
    0x018    ``IRQ_ENABLE``    RW      0           bit 0 DONE
    =======  ================  ======  ==========  ===================================================
 
+Bits that the table does not list, such as bits 31 to 8 of
+``WALK_PAGE_HI`` and bits 31 to 1 of ``IRQ_ENABLE``, read as 0 and ignore
+writes.
+
 A start while BUSY is set is ignored. A start clears DONE. ``STATUS`` and
 ``ERROR_COUNT`` follow the core's state within 12 ``pclk`` cycles. The page
 address is taken when the start reaches the core, so a write to
@@ -432,11 +444,12 @@ reads it back before the start.
 5 Page walk
 ===========
 
-A walk moves one 4 KB page (64 lines) to device bias. The walker sends
-RdOwnNoData for every line of the page whose owned bit is clear, lowest line
-first, with at most 8 outstanding. A line is requested again only after the
-GO of its previous request has arrived, so at most one request for each
-line is outstanding. Each GO sets its line's owned bit.
+A walk moves one 4 KB page (64 lines) to device bias. A start clears all
+64 owned bits, so a walk started again on a page requests every line. The
+walker sends RdOwnNoData for every line of the page whose owned bit is
+clear, lowest line first, with at most 8 outstanding. A line is requested
+again only after the GO of its previous request has arrived, so at most one
+request for each line is outstanding. Each GO sets its line's owned bit.
 
 While the walk is running, a snoop to a line of the page and a DMA write
 allocated to a line of the page both clear that line's owned bit, and the
@@ -522,16 +535,23 @@ No reset starts a walk.
    ===============  ===================================================================================
    ``rst_core_n``   Resets the tracker, both buffers, the link interface, the snoop responder and the
                     walker (a walk in progress is abandoned: BUSY falls and DONE stays clear), and the
-                    error count. The fabric side is held in reset as well, so every outstanding AXI
-                    transaction is abandoned without a response. The link layer is reset by the same
-                    signal. After the reset ends the APB side sends every control word again.
+                    error count. A DONE already set stays set. The fabric side is held in reset as
+                    well, so every outstanding AXI transaction is abandoned without a response. The
+                    link layer is reset by the same signal. After the reset ends the APB side sends
+                    every control word again, so a start written while the core is in reset runs
+                    then. A start that meets the reset's assertion is abandoned like a walk in
+                    progress.
    ``rst_fab_n``    Resets the AXI slave and abandons its outstanding transactions. The core side
                     completes every link transaction that it has issued or accepted, discards the B
                     and R results of those transactions, and accepts no new line from the fabric until
                     none from before the reset is left.
    ``rst_apb_n``    Resets the registers to their reset values. The core side keeps running, and a walk
-                    in progress completes. After the reset ends the APB side sends every control word
-                    again, and ``STATUS`` and ``ERROR_COUNT`` follow the core within 12 ``pclk`` cycles.
+                    in progress completes. After the reset DONE reads 1 if the last walk ended, before
+                    or during the reset, and no W1C or start has cleared its DONE since. After the
+                    reset ends the APB side sends every control word again. ``STATUS`` and
+                    ``ERROR_COUNT`` follow the core 12 ``pclk`` cycles after the reset ends, and can
+                    show an earlier state of the core until then, so software waits that long before
+                    it reads them.
    ===============  ===================================================================================
 
 7.2 Minimum lengths

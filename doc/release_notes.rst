@@ -85,7 +85,7 @@ against release 1.1 below.
    response (cycles)
    line and branch coverage            90% each            100%, 99.8%           100%, 99.8%                   release 1.2
    mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    28 of 30, 19 of 20            release 1.2
-   placed cells                        none                107,763               107,763 (none added, removed  release 1.2
+   placed cells                        about 50,000, flat  107,763               107,763 (none added, removed  release 1.2
                                                                                  or moved)
    threshold swaps                     none                not applicable        144 (the frozen check's       release 1.2
                                                                                  resized cells)
@@ -175,7 +175,7 @@ against release 1.0 below.
    snoop to response                   at most 5 cycles    5                     5                             release 1.1
    line and branch coverage            90% each            100%, 99.8%           100%, 99.8%                   release 1.1
    mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    28 of 30, 19 of 20            release 1.1
-   placed cells                        none                106,186               107,763 (2,048 added, 471     release 1.1
+   placed cells                        about 50,000, flat  106,186               107,763 (2,048 added, 471     release 1.1
                                                                                  removed)
    start cells resized, moved          none                not applicable        0, 0                          release 1.1
    setup slack, every mode and corner  0 ps or more        +45.9 ps (func, SS)   +37.3 ps (func, SS)           release 1.1
@@ -255,7 +255,8 @@ Release 1.0 is measured against its targets below.
    snoop to response                   at most 5 cycles    5                     release
    line and branch coverage            90% each            100%, 99.8%           release
    mutants caught                      26 of 30, 14 of 20  28 of 30, 19 of 20    release
-   standard cells                      at most 100,000     83,783 (synthesis)    release
+   placed cells                        about 50,000, flat  106,186, missed       release
+                                                           (83,783 synthesized)
    die area (bounding square)          at most 70,014      70,013 µm²            release
    utilization of the L at placement   53%                 52.93% (S 264.60 µm)  own checks
    setup slack, every mode and corner  0 ps or more        +45.9 ps (func, SS)   release
@@ -276,12 +277,13 @@ Release 1.0 is measured against its targets below.
    sign-off verdict                    SIGNOFF PASS        SIGNOFF PASS          release
    ==================================  ==================  ====================  ==========
 
-The first estimate of about 50,000 standard cells did not hold. The frozen
-RTL has 83,783, because every flop of the kit with a scan twin has only an
-inverted output and a tracker entry costs about 400 cells in flops, and
-the tracker depth of 72 is what the DMA write rate during a page flip
-needs (the Sivash-DCB specification, sections 4 and 6.1). Figures that rest
-on the typical-only SRAM models are estimates.
+The block misses the requirement's size because every flop of the kit
+with a scan twin has only an inverted output, which takes an inverter
+wherever the true output is used, and a tracker entry costs about 400
+cells in flops. The tracker depth of 72 is what the DMA write rate during a
+page flip needs (the Sivash-DCB specification, sections 4 and 6.1). The
+miss stands in ``signoff/pending``. Figures that rest on the typical-only
+SRAM models are estimates.
 
 The views below are built by ``make views`` from the routed database.
 

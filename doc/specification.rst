@@ -6,8 +6,8 @@ Sivash-DCB is the CXL.cache DMA and bias-flip bridge of a Type 2
 accelerator. It turns the accelerator's AXI4 DMA into host-coherent
 CXL.cache traffic on one x8 port, and moves 4 KB pages to device bias on
 request. The die holds two bridges, one for each port, so the block is
-hardened once as a flat ASAP7 layout of 83,783 standard cells and nine
-SRAM macros, and is handed to chip integration as an L-shaped abstract.
+hardened once as a flat ASAP7 layout with nine SRAM macros, and is handed
+to chip integration as an L-shaped abstract.
 
 Everything seen at the ports and registers is given in the Sivash-DCB
 interface specification, which this document does not repeat. The targets
@@ -214,16 +214,18 @@ synthesized netlist.
    total                       standard cells and the nine macros                              53,700   83,792
    ===============  =========  ==============================================================  =======  ===========
 
-The frozen RTL synthesizes to 83,783 standard cells and nine macros, and
-this is the block's planned size from the freeze on. The tracker takes
-almost half, and its two CAM search ports about 6,200 cells each. Every
-register is mapped to a ``DFFHQNx*`` flop, which has a scan twin
-(``SDFHx*``) and only an inverted output (QN). An inverter is therefore
-added wherever the true output is used, and 10,950 of the 14,641 inverters
-of the netlist take a flop's QN output. The first estimate of about 50,000
-cells left out these inverters and the cost of a tracker entry in flops
-(about 400 cells), so the block is well above it at any tracker depth.
-Section 6.1 gives the depth that was kept.
+The requirement is about 50,000 standard cells and nine SRAM macros
+placed, flat, and the block misses it. The frozen RTL synthesizes to 83,783
+standard cells, and release 1.0 places 106,186, the fewest of any release
+(the run record "Release run, 2026-12-24"). The tracker takes almost half,
+and its two CAM search ports about 6,200 cells each. Every register is
+mapped to a ``DFFHQNx*`` flop, which has a scan twin (``SDFHx*``) and only
+an inverted output (QN). An inverter is therefore added wherever the true
+output is used, and 10,950 of the 14,641 inverters of the netlist take a
+flop's QN output. The figure of about 50,000 leaves no room for these
+inverters and the cost of a tracker entry in flops (about 400 cells), so
+the block is well above it at any tracker depth. Section 6.1 gives the
+depth that was kept, and the miss stands in ``signoff/pending``.
 
 Reads hold no tracker entry. A RdCurr leaves no coherence state at the
 device, so the only state of a read is its slot in the read buffer, which
@@ -385,12 +387,15 @@ R order between IDs.
 
 H2D data can arrive on consecutive core cycles, but the read buffer's port
 takes one line per fabric cycle. Lines therefore pass through a landing
-buffer, and a credit is returned as each line leaves it. The credit loop
-has two parts. The link layer's part, L core cycles, runs from the cycle in
-which a credit pulse is at the bridge's pin to the cycle in which the data
-message that uses it is at the pins. The bridge's part runs from that
-message at the pins to its credit pulse at the pin, and takes 2 core cycles
-while the read buffer takes one line per fabric cycle. C credits therefore
+buffer. A credit is returned as its line lands while the lines that the
+credits outside could still bring fit the four-line buffer. Otherwise the
+credit is held, and held credits go back one per core cycle as the buffer
+drains. The credit loop has two parts. The link layer's part, L core
+cycles, runs from the cycle in which a credit pulse is at the bridge's pin
+to the cycle in which the data message that uses it is at the pins. The
+bridge's part runs from that message at the pins to its credit pulse at the
+pin, and takes 2 core cycles while the lines arrive one per fabric cycle,
+since every credit then goes back as its line lands. C credits therefore
 carry at most C lines in each L + 2 core cycles. One line per fabric cycle
 needs C / (L + 2) of at least 1/2, so six credits cover L of up to 10 core
 cycles, a loop of 12 core cycles in all. The bound on L is a requirement on
