@@ -47,6 +47,9 @@ include scripts/checks.mk
 # Spare cells, ECO 3 on the grade
 -include eco/spare.mk
 
+# The repairs of release 1.4, ECO 4 on release 1.3
+-include eco/repair.mk
+
 # ============================================================================
 # Tests
 # ============================================================================

@@ -108,15 +108,18 @@ ECO2_LAYOUT   := $(ECO2_DB) $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO2_F
 ECO2_INNER     = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO2_FLOW) RTL_FILES="$(ECO1_RTL)" \
                  VIEWS_BUILD=$(ECO2_BUILD)/views GRADE_VIEWS=1 $(addprefix -o ,$(ECO2_LAYOUT))
 
+# A later release with constraints of its own names them in GRADE_MODE.
+GRADE_MODE ?= func_1200
+
 ifeq ($(GRADE_VIEWS),1)
-$(eval $(call views_constraints,func_1200))
+$(eval $(call views_constraints,$(GRADE_MODE)))
 $(foreach corner,$(VIEWS_CORNERS), \
-  $(eval $(call views_liberty,func_1200,$(call VIEW,_1200_$(corner).lib),$(corner))))
+  $(eval $(call views_liberty,$(GRADE_MODE),$(call VIEW,_1200_$(corner).lib),$(corner))))
 
 GRADE_VIEW_FILES := $(call VIEW,.lef) \
                     $(foreach corner,$(VIEWS_CORNERS),$(call VIEW,_1200_$(corner).lib) \
                       $(call VIEW,_shift_$(corner).lib)) \
-                    $(call VIEW,_func_1200.sdc) $(call VIEW,_shift.sdc) \
+                    $(call VIEW,_$(GRADE_MODE).sdc) $(call VIEW,_shift.sdc) \
                     $(call VIEW,.v) $(call VIEW,.spef) $(call VIEW,.def) \
                     $(call VIEW,_scan.txt) $(call VIEW,_figures.txt)
 

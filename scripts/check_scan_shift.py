@@ -105,7 +105,7 @@ def trace_chains(netlist, spares_apart=False):
     off_chain = sum(1 for instance in netlist.instances
                     if is_register(instance.master) and instance.name not in on_chain
                     and not (spares_apart and is_spare(instance)))
-    return chains, off_chain
+    return chains, off_chain, on_chain
 
 
 # ============================================================================
@@ -244,6 +244,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     parser.add_argument("--spare-figures", help="TOML file of the spare-cell figures")
+    parser.add_argument("--allow-used", action="store_true",
+                        help="take spare flops on a chain as used by a later ECO")
     options = parser.parse_args()
 
     # Chains of the netlist
@@ -253,7 +255,7 @@ def main():
         for path in options.macro_models:
             if not os.path.isfile(path):
                 raise InputError(f"{path}: no such file")
-        chains, off_chain = trace_chains(netlist, spares_apart=bool(options.spare_figures))
+        chains, off_chain, on_chain = trace_chains(netlist, spares_apart=bool(options.spare_figures))
         if options.spare_figures:
             spare_flops_expected = spare_flop_count(options.spare_figures)
     except InputError as error:
@@ -277,10 +279,16 @@ def main():
     if options.spare_figures:
         spare_flops = [instance for instance in netlist.instances
                        if is_register(instance.master) and is_spare(instance)]
-        untied = untied_spare_inputs(netlist, spare_flops)
+        used = [instance for instance in spare_flops if instance.name in on_chain]
+        untied = untied_spare_inputs(netlist, [instance for instance in spare_flops
+                                               if instance.name not in on_chain])
         print(f"FIGURE scan_spare_flops {len(spare_flops)}")
+        print(f"FIGURE scan_spare_flops_on_chains {len(used)}")
         print(f"FIGURE scan_spare_flop_inputs_untied {len(untied)}")
         reasons = []
+        if used and not options.allow_used:
+            print(f"spare flop on a chain: {len(used)} spare flops, such as {plain_name(used[0].name)}")
+            reasons.append(f"{len(used)} spare flops on chains")
         if len(spare_flops) != spare_flops_expected:
             print(f"spare flop count: {len(spare_flops)} in the netlist, "
                   f"{spare_flops_expected} by the figures")

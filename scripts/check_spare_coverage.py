@@ -6,15 +6,17 @@
 """Hold the spare cells of a routed DEF to the specification's figures.
 
 Usage: check_spare_coverage.py --def FINAL.def --lef FILE [FILE ...]
-                               --figures SPARES.toml
+                               --figures SPARES.toml [--allow-used]
 
 Spares are the components named spare_K_..., in clusters by their
 three-digit index K. A cluster's centre is the mean of its cells' centres,
 and every standard cell must lie within the radius (Manhattan) of one. Every
 input of a spare must be on its cluster's net spare_K_lo, which the L pin of
 spare_K_tie drives and which holds nothing else. No output of a spare may be
-on a net, and the block holds the figures' spares by master.
-Exits 1 on a miss and 2 when the check cannot run.
+on a net, and the block holds the figures' spares by master. With
+--allow-used, a spare whose output is on a net is taken as used by a later
+ECO: none of its pins may then be on the tie net, and every input must be
+on a net. Exits 1 on a miss and 2 when the check cannot run.
 """
 
 import argparse
@@ -294,7 +296,38 @@ def beyond_radius(names, components, cells, units, grid):
     return far, worst
 
 
-def tie_faults(clusters, components, nets, cells):
+def used_spares(clusters, components, nets, cells):
+    """Spares with an output on a net"""
+    spares = {name for names in clusters.values() for name in names}
+    used = set()
+    for connections in nets.values():
+        for instance, pin in connections:
+            if instance in spares and pin in cells[components[instance].master]["outputs"]:
+                used.add(instance)
+    return used
+
+
+def used_faults(used, clusters, components, nets, cells):
+    """Used spares that still touch their tie net or leave an input open"""
+    pin_nets = defaultdict(list)
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance in used:
+                pin_nets[(instance, pin)].append(net)
+    faults = []
+    for index, names in sorted(clusters.items()):
+        tie_net = f"{SPARE_PREFIX}{index}_lo"
+        for name in sorted(set(names) & used):
+            for pin in sorted(cells[components[name].master]["inputs"]):
+                on = pin_nets.get((name, pin), [])
+                if not on:
+                    faults.append(f"used spare {name} {pin} is on no net")
+                elif tie_net in on:
+                    faults.append(f"used spare {name} {pin} is still on {tie_net}")
+    return faults
+
+
+def tie_faults(clusters, components, nets, cells, used=frozenset()):
     """Spare inputs off their cluster's tie net and tie nets that are wrong."""
     pin_nets = defaultdict(list)
     for net, connections in nets.items():
@@ -322,10 +355,12 @@ def tie_faults(clusters, components, nets, cells):
         for instance, pin in connections:
             if (instance, pin) == (tie, "L"):
                 continue
+            if instance in used:
+                continue
             if instance not in members or pin not in cells[components[instance].master]["inputs"]:
                 faults.append(f"{tie_net} also holds {instance} {pin}, which is no input of cluster {index}'s spares")
 
-        for name in sorted(members):
+        for name in sorted(members - used):
             master = components[name].master
             for pin in sorted(cells[master]["inputs"]):
                 on = pin_nets.get((name, pin), [])
@@ -339,9 +374,9 @@ def tie_faults(clusters, components, nets, cells):
     return faults
 
 
-def output_faults(clusters, components, nets, cells):
+def output_faults(clusters, components, nets, cells, used=frozenset()):
     ties = {f"{SPARE_PREFIX}{index}_tie" for index in clusters}
-    spares = {name for names in clusters.values() for name in names} - ties
+    spares = {name for names in clusters.values() for name in names} - ties - used
     faults = []
     for net, connections in nets.items():
         for instance, pin in connections:
@@ -382,6 +417,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--figures", required=True, help="TOML file of the spare-cell figures")
+    parser.add_argument("--allow-used", action="store_true", help="take spares with a connected output as used")
     options = parser.parse_args()
 
     try:
@@ -407,8 +443,10 @@ def main():
     far, (worst, worst_cell, worst_cluster) = beyond_radius(standard, components, cells, units, grid)
 
     # Ties, outputs and counts
-    untied = tie_faults(clusters, components, nets, cells)
-    connected = output_faults(clusters, components, nets, cells)
+    used = used_spares(clusters, components, nets, cells) if options.allow_used else set()
+    untied = tie_faults(clusters, components, nets, cells, used)
+    untied += used_faults(used, clusters, components, nets, cells)
+    connected = output_faults(clusters, components, nets, cells, used)
     differs, found = count_faults(clusters, components, figures)
 
     spare_count = sum(found.values())
@@ -416,6 +454,8 @@ def main():
     print(f"FIGURE spare_cells {spare_count}")
     for master, count in sorted(found.items()):
         print(f"FIGURE spare_cells_{master} {count}")
+    if options.allow_used:
+        print(f"FIGURE spare_cells_used {len(used)}")
     print(f"FIGURE spare_covered_cells {len(standard)}")
     print(f"FIGURE spare_worst_distance_um {worst:.2f}")
     print(f"FIGURE spare_worst_cell {worst_cell}")

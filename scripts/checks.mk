@@ -19,6 +19,10 @@ OWN_CHECKS_EXTRA ?=
 SPARE_FIGURES    ?= doc/spare_cells.toml
 OWN_CHECKS_RUN    = $(strip $(OWN_CHECKS) $(OWN_CHECKS_EXTRA))
 SPARE_CELLS       = $(filter spare-coverage,$(OWN_CHECKS_EXTRA))
+# A layout whose later ECO took some of the spares (release 1.4 on) sets
+# SPARES_USED=1, and both checks then take a connected spare as used.
+SPARES_USED      ?=
+SPARE_USED_FLAG   = $(if $(SPARES_USED), --allow-used)
 
 # ============================================================================
 # Views
@@ -69,7 +73,7 @@ check-scan-shift:
 	python3 -B scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) \
 	  --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
 	  --work $(OWN_CHECKS_DIR)/scan-shift --simulate '$(CHECK_SIM_NETLIST)'$(if $(SPARE_CELLS), \
-	  --spare-figures $(SPARE_FIGURES))
+	  --spare-figures $(SPARE_FIGURES)$(SPARE_USED_FLAG))
 
 # The RTL and the netlist run one after the other. A case that empties
 # FINAL_NETLIST or CHECK_DESIGN runs the other alone.
@@ -101,7 +105,7 @@ check-start-utilization:
 	CHECK_START_DB=$(START_DB) $(CHECK_DB_READER) scripts/check_start_utilization.tcl
 
 check-spare-coverage:
-	python3 -B scripts/check_spare_coverage.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --figures $(SPARE_FIGURES)
+	python3 -B scripts/check_spare_coverage.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --figures $(SPARE_FIGURES)$(SPARE_USED_FLAG)
 
 # Every check runs, and the table gives each verdict and figure.
 # The checks read the final layout, so it is built before they start.

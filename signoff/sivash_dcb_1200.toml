@@ -84,3 +84,12 @@ built     = "$grade/views/sivash_dcb_1200_TT.lib"
 [[rebuilt]]
 committed = "views/1200/sivash_dcb_1200_FF.lib"
 built     = "$grade/views/sivash_dcb_1200_FF.lib"
+
+# ==========================================================================
+# Clock crossings of releases 1.0 to 1.3
+# ==========================================================================
+# The start flag travels with the page in the control word.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_xing.control_start"]
+reason = "held with the control word while its request toggle crosses, and taken only once its synchronised copy has changed"

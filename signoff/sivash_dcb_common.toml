@@ -69,7 +69,6 @@ reason = "request, acknowledge and restart toggles of the walker control and sta
 scheme = "qualified"
 from   = [
   "u_apb_xing.control_page",
-  "u_apb_xing.control_start",
   "u_apb_xing.status_echo",
   "u_apb_xing.status_busy",
   "u_apb_xing.status_done",

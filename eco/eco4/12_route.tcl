@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# 12_route.tcl
+# ECO 4 detailed route of the touched nets and fill
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. .. flow common.tcl]
+
+set ::clock_tree_built 1
+open_stage 11_edit $corners
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# Wires of untouched nets are kept, and only nets without wires are routed.
+# A second call goes on from the wires of the first where that one stopped
+# with violations left.
+set_routing_layers -signal $signal_layers
+detailed_route -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+
+proc router_violations {} {
+  if {![file exists $::report_dir/12_route_drc.rpt]} {
+    return 0
+  }
+  set file [open $::report_dir/12_route_drc.rpt]
+  set count [regexp -all -line {bbox = \(} [read $file]]
+  close $file
+  return $count
+}
+
+if {[router_violations] > 0} {
+  detailed_route -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+filler_placement $fill_cells
+global_connect
+check_placement -report_file_name $report_dir/12_route_fill.rpt
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Router markers left at the end
+set drc_count [router_violations]
+
+# Nets that are still open
+set open_nets {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend open_nets [$net getName]
+  }
+}
+
+stage_report 12_route
+set file [open $report_dir/12_route.txt a]
+foreach line [list \
+    [format "%-30s %d" router_violations $drc_count] \
+    [format "%-30s %d" unrouted_nets     [llength $open_nets]]] {
+  puts $line
+  puts $file $line
+}
+close $file
+
+save_stage 12_route
+
+if {[llength $open_nets] > 0} {
+  error "nets without wires: [lrange $open_nets 0 9]"
+}
+if {$drc_count > 0} {
+  error "$drc_count router violations left, listed in 12_route_drc.rpt"
+}
