@@ -119,7 +119,7 @@ $(foreach corner,$(VIEWS_CORNERS), \
 GRADE_VIEW_FILES := $(call VIEW,.lef) \
                     $(foreach corner,$(VIEWS_CORNERS),$(call VIEW,_1200_$(corner).lib) \
                       $(call VIEW,_shift_$(corner).lib)) \
-                    $(call VIEW,_$(GRADE_MODE).sdc) $(call VIEW,_shift.sdc) \
+                    $(call VIEW,_$(GRADE_MODE).sdc) $(call VIEW,_$(SHIFT_MODE).sdc) \
                     $(call VIEW,.v) $(call VIEW,.spef) $(call VIEW,.def) \
                     $(call VIEW,_scan.txt) $(call VIEW,_figures.txt)
 

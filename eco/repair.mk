@@ -13,6 +13,7 @@ ECO4_ROUTED_V := $(ECO3_FLOW)/final.v
 
 # The grade's constraints with the crossings of release 1.4's handshakes
 ECO4_SDC     := constraints/func_eco4.sdc
+ECO4_SHIFT   := constraints/shift_eco4.sdc
 
 # ============================================================================
 # Patched copy
@@ -153,7 +154,7 @@ ECO4_DB     := $(ECO4_FLOW)/10_final.odb
 ECO4_LAYOUT := $(ECO4_DB) $(ECO4_FLOW)/final.def $(ECO4_FLOW)/final.v $(ECO4_FLOW)/final.spef \
                $(ECO4_FLOW)/final.gds $(ECO4_FLOW)/1_synth.v
 ECO4_INNER   = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO4_FLOW) RTL_FILES="$(ECO4_RTL)" \
-               VIEWS_BUILD=$(ECO4_BUILD)/views GRADE_VIEWS=1 GRADE_MODE=func_eco4 \
+               VIEWS_BUILD=$(ECO4_BUILD)/views GRADE_VIEWS=1 GRADE_MODE=func_eco4 SHIFT_MODE=shift_eco4 \
                $(addprefix -o ,$(ECO4_LAYOUT))
 
 $(ECO4_BUILD)/views/.layout: $(ECO4_LAYOUT)
@@ -171,7 +172,7 @@ eco4-views: $(ECO4_BUILD)/views/.layout $(ECO4_BUILD)/design.json
 # The checks of release 1.3 on the repaired layout, with the grade's
 # functional constraints and the copy's own design description. Spares
 # that the ECO took count as used.
-ECO4_CHECKS := OWN_CHECKS_DIR=$(ECO4_BUILD)/own-checks CHECK_SDC_FUNC=$(ECO4_SDC) \
+ECO4_CHECKS := OWN_CHECKS_DIR=$(ECO4_BUILD)/own-checks CHECK_SDC_FUNC=$(ECO4_SDC) CHECK_SDC_SHIFT=$(ECO4_SHIFT) \
                CHECK_DESIGN=$(ECO4_SRC)/design.json START_DB=$(FLOW_BUILD)/4_pdn.odb \
                OWN_CHECKS_EXTRA=spare-coverage SPARES_USED=1
 

@@ -6,7 +6,10 @@ VIEWS_BUILD   ?= $(BUILD)/views
 VIEWS_WORK    := $(VIEWS_BUILD)/work
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
-VIEWS_MODES   := func shift
+# A later release with shift constraints of its own names them in
+# SHIFT_MODE.
+SHIFT_MODE    ?= shift
+VIEWS_MODES   := func $(SHIFT_MODE)
 VIEWS_DB      := $(FLOW_BUILD)/10_final.odb
 VIEWS_GDS     := $(FLOW_BUILD)/final.gds
 VIEWS_RTL_TOP := $(filter %/$(DESIGN_TOP).sv,$(RTL_FILES))
@@ -82,7 +85,7 @@ $(2): $(VIEWS_DB) $(VIEWS_WORK)/$(1)_model.sdc flow/views/timing_model.tcl
 endef
 $(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_liberty,func,$(call VIEW,_$(corner).lib),$(corner))) \
-  $(eval $(call views_liberty,shift,$(call VIEW,_shift_$(corner).lib),$(corner))))
+  $(eval $(call views_liberty,$(SHIFT_MODE),$(call VIEW,_shift_$(corner).lib),$(corner))))
 
 # Netlist with the stitched chains, parasitics and DEF as the flow wrote them
 $(call VIEW,.v): $(VIEWS_DB)

@@ -20,7 +20,7 @@ sdc  = ["constraints/func_eco4.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift_eco4.sdc"]
 
 # ==========================================================================
 # Built files
