@@ -15,7 +15,9 @@ These notes describe release 1.1, which is release 1.0 with ECO 1. The two
 releases have the same outline, pins and pin order, and differ at the
 ports only in the H2D responses that they accept (section 3.3). The 1200
 MHz grade is release 1.1 timed with faster clocks, and section 8 says how
-the parent takes it in place of release 1.1.
+the parent takes it in place of release 1.1. Release 1.4 is release 1.3
+with ECO 4, and sections 2.2, 3.3 and 4 give the rules that it changes for
+the parent.
 
 1 Outline and pins
 ==================
@@ -168,7 +170,17 @@ is asynchronous to both. In the shift mode all three clock pins run at
 
 All resets are synchronous inside the block, so all clocks must run while
 any reset is asserted. Each reset must stay asserted for at least the
-minimum of the interface specification, section 7.2.
+minimum of the interface specification, section 7.2. ``rst_apb_n`` must
+also be low from power-up, because the core takes the APB side's answer to
+its first restart only once the APB side has been reset (Sivash-DCB
+specification, section 3.2).
+
+A start or a W1C of DONE whose write completes before ``rst_apb_n`` falls
+still takes effect in the core, and a walk in progress completes. Software
+waits 12 ``pclk`` cycles after the APB reset ends before it reads ``STATUS``
+or writes ``WALK_CMD``. An APB reset that overlaps a core reset, or the
+restart after it, loses a start that the core has not taken and clears DONE
+(interface specification, section 7.1).
 
 Each reset pin is asynchronous to every clock and is sampled by a
 synchronizer in its own clock. The block's constraints set the following
@@ -257,6 +269,11 @@ unanswered. Otherwise a late RspIHitI can take back a line that the GO has
 just granted to the walker, and DONE can be reported while the host holds
 a line of the page.
 
+The host may answer RdCurr in any order. The bridge sends the RdCurr of a
+line only after the data of every earlier read of that line has arrived,
+so it never has two RdCurr of one line outstanding (interface
+specification, section 6).
+
 In release 1.1 the host may answer a write with one GO_WritePull or with a
 separate GO and WritePull, and may choose the form for each write. It never
 uses both forms on one entry, because the second response would then be
@@ -294,6 +311,13 @@ the bridge would then return B and R responses that it no longer expects.
 After a reset the bridge's ready outputs stay low until its reset
 synchronizers release, three fabric cycles after the pin rises or longer
 after a core reset.
+
+Reads of one line reach the host one at a time, and so do reads of lines a
+multiple of 4 MiB apart, so a master that reads one line again and again
+gets one line per round trip. A read line held in this way also holds the
+read lines behind it. A second read of a line whose first read waits behind
+a write therefore stops the read path until that write has retired and the
+first read's data has arrived (interface specification, section 6).
 
 5 Supply
 ========

@@ -8,11 +8,30 @@ outside the block is given here, with the outcome wherever two requests can
 meet on one address or resource. Widths and counts come from the package
 ``dcb_pkg``. All times are in cycles of the clock named in each section.
 
-This edition describes release 1.1, which is release 1.0 with ECO 1. ECO 1
-adds the combined GO_WritePull response on the H2D response channel and
-drops every response that names an entry whose request has not left the
-pins. Release 1.0 has the same ports and registers, and differs only as
-section 2.6 gives.
+This edition describes release 1.4, which is release 1.3 with ECO 4.
+Release 1.1 is release 1.0 with ECO 1, which adds the combined GO_WritePull
+response on the H2D response channel and drops every response that names an
+entry whose request has not left the pins. Release 1.0 differs from release
+1.1 only as section 2.6 gives. Release 1.2 is release 1.1 in the 1200 MHz
+grade, which runs ``clk_core`` at 1.2 GHz and ``clk_fab`` at 600 MHz in
+place of the frequencies of section 1, and release 1.3 is release 1.2 with
+spare cells. Every figure counted in cycles holds in both grades, and times
+in ns are given at the frequencies of section 1. All releases have the same
+ports and registers, and ``ID`` reads the same in each. Releases 1.0 to 1.3
+differ from release 1.4 in the rules below.
+
+- Two RdCurr of one line can be outstanding at the host together, and a
+  woken blocked read leaves by its place rather than by its age
+  (section 6).
+- The byte-enable store holds 64 partial lines (section 6).
+- The walk takes the page registers as they stand when the start reaches
+  the core, so a page write shortly after ``WALK_CMD`` can move the walk
+  (section 4).
+- DONE is held on the pclk side alone. A W1C of DONE comes back after an
+  APB reset, and at a walk's end ``STATUS`` reads neither BUSY nor DONE for
+  one ``pclk`` cycle (sections 4 and 5).
+- An APB reset just after a start can lose the start, or show DONE while
+  the walk runs (section 7).
 
 1 Clocks and resets
 ===================
@@ -434,12 +453,18 @@ Bits that the table does not list, such as bits 31 to 8 of
 ``WALK_PAGE_HI`` and bits 31 to 1 of ``IRQ_ENABLE``, read as 0 and ignore
 writes.
 
-A start while BUSY is set is ignored. A start clears DONE. ``STATUS`` and
-``ERROR_COUNT`` follow the core's state within 12 ``pclk`` cycles. The page
-address is taken when the start reaches the core, so a write to
-``WALK_PAGE_LO`` or ``WALK_PAGE_HI`` less than 12 ``pclk`` cycles before
-``WALK_CMD`` may or may not be used; software writes the page first and
-reads it back before the start.
+A write of 1 to ``WALK_CMD`` starts a walk while BUSY reads 0, and is
+ignored while BUSY reads 1. The walk takes the page that ``WALK_PAGE_LO``
+and ``WALK_PAGE_HI`` hold at the ``pclk`` edge that completes the
+``WALK_CMD`` write. A later write to either register is used only by the
+next start.
+
+From the edge that completes a start, ``STATUS`` reads BUSY 1 and DONE 0
+until the core's status shows the start, about 11 ``pclk`` cycles later.
+Writing 1 to DONE clears it while it reads 1, and does nothing while it
+reads 0. The clear also reaches the core's copy of DONE, so DONE stays clear
+until the next walk ends, across either reset. Otherwise ``STATUS`` and
+``ERROR_COUNT`` follow the core's state within 12 ``pclk`` cycles.
 
 5 Page walk
 ===========
@@ -457,8 +482,11 @@ line is requested again. They also make the walk request of that line
 stale if one is outstanding, and a walk request is outstanding from its
 allocation in the tracker, whether it has been sent or not. The GO of a
 stale request does not set the owned bit. The walk ends when all 64 bits
-are set, and BUSY falls and DONE rises in the same cycle. DONE therefore
-means that the host held none of the 64 lines at that cycle.
+are set, and BUSY falls and DONE rises in the same core cycle. DONE
+therefore means that the host held none of the 64 lines at that cycle.
+``STATUS`` loads both bits from one status word of the core, so it also
+shows BUSY fall and DONE rise in the same ``pclk`` cycle, and ``apb_irq``
+rises in that cycle while ``IRQ_ENABLE.DONE`` is set.
 
 The walker is given at least one D2H request slot in every eight core
 cycles. During a walk it holds at most 8 tracker entries, and no DMA write
@@ -491,12 +519,27 @@ the allocation of its tracker entry to its retire.
                                                 be a walk request chained behind the write. The read
                                                 returns the written data, provided that the host orders
                                                 at GO (Sivash-DCB integration notes, section 3.3).
-                                                Reads of other lines keep issuing. Up to four such
-                                                reads wait, and a fifth stalls the read path.
+                                                Up to four such reads wait, and a fifth stalls the read
+                                                path. Woken reads leave oldest first. Reads of other
+                                                lines keep issuing. A second read of the waiting line
+                                                stops at the read buffer's input, and every read line
+                                                behind it waits with it, until the first read's data
+                                                has been written into the buffer (read after read).
    write after write, same line                 The later request is sent only after the earlier write
                                                 retires, so the host sees the writes in AXI order.
    write after read, same line                  Free. The read returns the old or the new data.
-   read after read                              Free on the link. R follows AR order for each ID.
+   read after read                              Reads of one line reach the host one at a time. A line
+                                                of a supported read burst passes from the AXI slave to
+                                                the read buffer only while no read slot that waits for
+                                                its data holds the same line address bits 15 to 0,
+                                                whatever its ID. Its RdCurr is therefore sent only
+                                                after the data of every earlier read of the line has
+                                                been written into the buffer, and a later read of one
+                                                ID and one line never returns an older line than an
+                                                earlier one. Lines a multiple of 4 MiB apart share
+                                                those bits and are held in the same way. A held line
+                                                holds every read line behind it. Reads of other lines
+                                                are free on the link. R follows AR order for each ID.
    snoop against each entry state               As in section 2.5.
    GO before WritePull, or after                The same result in both orders. The data leaves on the
                                                 WritePull, the retire waits for both.
@@ -512,7 +555,7 @@ the allocation of its tracker entry to its retire.
    credit exhaustion on any D2H channel         Messages wait in the bridge. Nothing is dropped, and the
                                                 AXI ready signals fall once the buffers are full.
    write resource full                          When the write buffer, the tracker, the tag table or the
-                                                byte-enable store (64 partial lines) is full, the AXI
+                                                byte-enable store (68 partial lines) is full, the AXI
                                                 ready signals fall until space is freed.
    ===========================================  ======================================================
 
@@ -535,23 +578,28 @@ No reset starts a walk.
    ===============  ===================================================================================
    ``rst_core_n``   Resets the tracker, both buffers, the link interface, the snoop responder and the
                     walker (a walk in progress is abandoned: BUSY falls and DONE stays clear), and the
-                    error count. A DONE already set stays set. The fabric side is held in reset as
-                    well, so every outstanding AXI transaction is abandoned without a response. The
-                    link layer is reset by the same signal. After the reset ends the APB side sends
-                    every control word again, so a start written while the core is in reset runs
-                    then. A start that meets the reset's assertion is abandoned like a walk in
-                    progress.
+                    error count. A DONE that is set stays set, because the core takes it back from the
+                    pclk side as it restarts. The fabric side is held in reset as well, so every
+                    outstanding AXI transaction is abandoned without a response. The link layer is
+                    reset by the same signal. A start written while the core is in reset waits on the
+                    pclk side with BUSY reading 1, and runs once the core has restarted, no sooner
+                    than 64 core cycles after the reset ends. A start that meets the reset's assertion
+                    is abandoned like a walk in progress. An APB reset that overlaps the core reset or
+                    the restart after it loses a waiting start and clears DONE.
    ``rst_fab_n``    Resets the AXI slave and abandons its outstanding transactions. The core side
                     completes every link transaction that it has issued or accepted, discards the B
                     and R results of those transactions, and accepts no new line from the fabric until
                     none from before the reset is left.
    ``rst_apb_n``    Resets the registers to their reset values. The core side keeps running, and a walk
-                    in progress completes. After the reset DONE reads 1 if the last walk ended, before
-                    or during the reset, and no W1C or start has cleared its DONE since. After the
-                    reset ends the APB side sends every control word again. ``STATUS`` and
-                    ``ERROR_COUNT`` follow the core 12 ``pclk`` cycles after the reset ends, and can
-                    show an earlier state of the core until then, so software waits that long before
-                    it reads them.
+                    in progress completes on its own page. A start or a W1C of DONE whose write
+                    completes before the pin falls takes effect in the core, and nothing is sent to the
+                    core again after the reset. After the reset DONE reads 1 if the last walk ended,
+                    before or during the reset, and no W1C or start has cleared it since. ``STATUS``
+                    and ``ERROR_COUNT`` follow the core 12 ``pclk`` cycles after the reset ends. Until
+                    then they can still read their reset value of 0, so BUSY can read 0 while a walk
+                    runs, and a start written then during a walk is ignored by the core. Software
+                    therefore waits 12 ``pclk`` cycles after the reset before it reads either register
+                    or writes ``WALK_CMD``.
    ===============  ===================================================================================
 
 7.2 Minimum lengths
@@ -560,7 +608,9 @@ No reset starts a walk.
 Each reset pin must stay low for at least the length below, which includes
 one cycle for sampling the pin. Every clock must run while any reset is
 asserted. The lengths are derived in the Sivash-DCB specification, section
-7.3.
+7.3. ``rst_apb_n`` must also be low from power-up, because the core takes
+the pclk side's answer to its first restart only once the pclk side has
+been reset (Sivash-DCB specification, section 3.2).
 
 .. table:: Minimum reset lengths
 
@@ -573,8 +623,10 @@ asserted. The lengths are derived in the Sivash-DCB specification, section
                                                  leaves reset
    ``rst_fab_n``    8 fabric cycles (14.2 ns)    one fabric edge resets the fabric side, and the core side
                                                  sees the reset at its next edge
-   ``rst_apb_n``    4 ``pclk`` cycles (40 ns)    a handshake sent just before the reset must be acknowledged
-                                                 before the pclk side restarts from the acknowledge
+   ``rst_apb_n``    4 ``pclk`` cycles (40 ns)    one ``pclk`` edge resets the pclk side. The reset only
+                                                 lowers the start and clear requests, so a start or a DONE
+                                                 clear written just before it still reaches the core, and
+                                                 the minimum keeps 2 cycles of margin
    ===============  ===========================  =============================================================
 
 8 Scan

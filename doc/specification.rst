@@ -18,14 +18,18 @@ measured ones as the runs in ``runs/`` report them.
 
 This edition describes release 1.1, which is release 1.0 with ECO 1
 (section 15), release 1.2, which is release 1.1 at 1.2 GHz (the 1200
-grade, section 16), and release 1.3, which is release 1.2 with spare cells
-in its base layers (ECO 3, section 17). ECO 1 adds the combined
-GO_WritePull response and changes only the tracker's response decode, so
-every section but those that name ECO 1 or release 1.0 holds for all
-three; ECO 2 changes only cells' threshold voltage, and section 16 gives
+grade, section 16), release 1.3, which is release 1.2 with spare cells in
+its base layers (ECO 3, section 17), and release 1.4, which is release 1.3
+with ECO 4. ECO 1 adds the combined GO_WritePull response and changes only
+the tracker's response decode, so every section but those that name ECO 1
+or release 1.0 holds for releases 1.1 to 1.4, but for the rules that ECO 4
+changes; ECO 2 changes only cells' threshold voltage, and section 16 gives
 the grade's clocks and figures; ECO 3 adds spare cells that drive nothing.
-The cell counts and areas outside sections 15 and 17 are those of release
-1.0.
+ECO 4 changes the order of reads of one line, the number of byte-enable
+rows and the APB side's handshakes, and sections 3.2, 4, 6.1, 6.2, 7.3 and
+14.2 give these rules as release 1.4 has them. The Sivash-DCB interface
+specification says how releases 1.0 to 1.3 differ at the ports. The cell
+counts and areas outside sections 15 and 17 are those of release 1.0.
 
 1 Function
 ==========
@@ -140,26 +144,52 @@ two clock trees are matched (section 12.3).
 3.2 APB clock
 -------------
 
-``pclk`` is asynchronous to both other clocks. Control words (the walk page
-and the walk start) cross to the core as quasi-static words qualified by a
-toggle. The core passes the toggle through a two-flop synchronizer
-(``dcb_sync``), takes the word and returns an acknowledge toggle. Status
-(busy, done and error events) crosses to ``pclk`` in the same way, and the
-core sends it again after each acknowledge, so the pclk copy follows the
-core without being asked.
+``pclk`` is asynchronous to both other clocks. A start and a W1C of DONE
+cross to the core as two separate level requests (``control_request`` and
+``clear_request``). Each is raised at the ``pclk`` edge that completes its
+write and held until a status word echoes the core's acknowledge. The core
+passes each request through a two-flop synchronizer (``dcb_sync``), takes
+it once while it is high and its acknowledge low, and returns the
+acknowledge as a level that follows the request. The page crosses with the
+start in ``control_page``, which is loaded only at an accepted start, so a
+page write alone sends nothing to the core. Status (busy, done and the error
+count) crosses to ``pclk`` as a word qualified by a toggle, and the core
+sends it again after each acknowledge, so the pclk copy follows the core
+without being asked.
+
+The core keeps the DONE of the last walk. A start clears it, the walk's end
+sets it and a clear request clears it. The pclk side loads BUSY and DONE
+together from one status word, and only from a word taken once no start or
+clear is open and the core has dropped both acknowledges. Until then the
+open request stands in for the core, so BUSY reads 1 and DONE 0 from the
+edge of a start, and DONE reads 0 from the edge of a clear.
 
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` at
 one core period (0.889 ns), with ``set_false_path -hold``. A word then
 settles at its destination at least one destination cycle before the
-synchronized toggle loads it. No clock group is used, because a clock group
-would also remove from timing any crossing path that lacks a synchronizer.
+synchronized request or toggle loads it. The held words are
+``control_page``, the status word with both echoes (``status_echo`` and
+``status_clear_echo``), and ``answer_done``, the pclk side's DONE for the
+restart answer, which is loaded only while the answer is low. No clock
+group is used, because a clock group would also remove from timing any
+crossing path that lacks a synchronizer.
 
-After either ``rst_apb_n`` or ``rst_core_n`` ends, the pclk side sends all
-control words again, so the two copies agree whatever state the handshake was
-left in. The pclk side learns of a core reset by passing the core's reset
-through a two-flop synchronizer, and waits until it sees the core out of
-reset. No reset starts a walk, because each side in reset loads its copy of
-the start toggle from the other side rather than from a fixed value.
+An APB reset only lowers the two requests, the core never takes a falling
+request as a request, and nothing is sent to the core again after the reset.
+The first status word after an APB reset is acknowledged and dropped,
+because it can have been captured before the core took a request sent just
+before the reset. After a core reset the core raises ``restart``, which the
+pclk side passes through a two-flop synchronizer. The pclk side then drops a
+start that is still open, keeps a clear, and answers with ``answer_done``,
+which the core loads into its DONE, so a core reset keeps a DONE that is
+set. A start written after that is held until the core has restarted. The
+core takes the answer no sooner than 64 core cycles after its reset ends. At
+power-up the pclk side runs from its random state for up to three ``pclk``
+edges before its reset synchronizer asserts, and can raise the answer and a
+request in that time. With ``rst_apb_n`` low from power-up, the pclk side
+has been reset before the core takes an answer, so a random answer or
+request is never taken. No reset starts a walk, because a reset only lowers
+requests and acknowledges.
 
 3.3 Clock gating
 ----------------
@@ -206,7 +236,7 @@ synthesized netlist.
                                order, full or partial line decode
    ``fab_xing``     fab, core  2:1 crossing registers, phase detection, fabric reset           3,500    3,967
    ``apb_regs``     pclk       register file, walker control and status, interrupt             1,200    271
-   ``apb_xing``     pclk,      toggle handshakes, synchronizers, error count                   500      516
+   ``apb_xing``     pclk,      handshakes, synchronizers, error count                          500      516
                     core
    wrappers         any        SRAM, clock gate, synchronizer and reset synchronizer, of       500      15
                                which only the three reset synchronizers are counted alone
@@ -233,14 +263,16 @@ Reads hold no tracker entry. A RdCurr leaves no coherence state at the
 device, so the only state of a read is its slot in the read buffer, which
 the CQID names. A read searches the CAM. While a write to its line is
 outstanding it waits in the four-entry blocked-read queue, and reads of
-other lines go on issuing. A write or a walk request to a line that already
-has an entry outstanding is allocated with a pointer to the youngest entry
-of that line, and issues only after that entry is freed. Section 14 gives
-the entry that a blocked read waits for and the cycles of each wake.
+other lines go on issuing. Each place of the queue records the places taken
+before it, and woken reads leave oldest first. A write or a walk request to
+a line that already has an entry outstanding is allocated with a pointer to
+the youngest entry of that line, and issues only after that entry is freed.
+Section 14 gives the entry that a blocked read waits for and the cycles of
+each wake.
 
 The tracker holds ItoMWr, WOWrInv, DirtyEvict and the walker's RdOwnNoData,
 and the snoop responder matches only these entries. The byte enables of
-partial lines are held in a store of ``BE_ROWS`` (64) rows of flops beside
+partial lines are held in a store of ``BE_ROWS`` (68) rows of flops beside
 the tracker, because the buffer macros have no spare bits. An entry, a
 write-buffer slot and a byte-enable row are each freed no earlier than the
 cycle in which what they hold is read, so that a new allocation cannot
@@ -369,12 +401,34 @@ the smallest depth that meets the specification. The frozen netlist has
 83,783 standard cells at this depth (section 4).
 
 The payload SRAM serves entries 0 to 63, and entries above 63 hold the same
-fields in flops. A partial line also holds one of the 64 byte-enable rows,
-from its acceptance until its bytes are loaded into the pull command, which
-is about 65 fabric cycles at this round trip. At the full rate a partial
-share p of the write lines keeps about 65p rows busy, so the full rate holds
-while p is at most 64/65, about 98%. A stream made only of partial lines
-runs at about 985 lines per 1000 fabric cycles.
+fields in flops. A partial line also holds one of the ``BE_ROWS``
+byte-enable rows from its acceptance until its bytes are loaded into the
+pull command. That is about 67 fabric cycles at this round trip: the stages
+before the request reaches the pins, the round trip of 64, and the pull's
+capture and lookup. At the full rate a partial share p of the write lines
+keeps about 67p rows busy, so N rows carry the full rate while p is at most
+N/67, and a stream made only of partial lines runs at about N/67 of it.
+Because p is drawn for each line, the share of partial lines among those in
+flight varies, so the rate falls a little short of the estimate near its
+limit. ``BE_ROWS`` is 68, which keeps the full rate at every share up to a
+stream made only of partial lines, and a row number takes 7 bits.
+
+The write rates measured with bursts of 1 to 16 lines, the host answering
+with GO_WritePull 64 fabric cycles after each request, and a share p of
+partial lines drawn for each line are given below, in lines per 1000 fabric
+cycles. Empty cells are not measured.
+
+.. table:: Write rate against byte-enable rows
+
+   =======  ===========  ===========  ==============  ========
+   Rows     p = 50%      p = 85%      p = 95%         p = 100%
+   =======  ===========  ===========  ==============  ========
+   64       1000         999.5 to     986 to 987.5    955
+                         1000
+   66                                 999             985
+   67                                 1000
+   68       1000         1000         1000            1000
+   =======  ===========  ===========  ==============  ========
 
 6.2 Read slots
 --------------
@@ -383,6 +437,28 @@ A read line holds a read-buffer slot from its RdCurr to its release on R,
 about 66 fabric cycles at this round trip. One read line per fabric cycle
 therefore keeps about 66 of the 256 slots busy, and the others absorb the
 R order between IDs.
+
+The slot tables hold, for each slot, the high bits of the AXI ID, the last
+and error flags and bits 15 to 0 of the line address, written at allocation,
+and the next slot of its order class. The host may answer two RdCurr of one
+line in either order, so a line is not taken from the crossing while a slot
+that waits for its data (allocated, data not yet written) holds the same 16
+address bits, whatever its ID. It is taken in the next fabric cycle after
+that slot's data has been written. Reads of one line therefore reach the
+host one at a time (interface specification, section 6). Lines that differ
+only above bit 15, a multiple of 4 MiB apart, are held as well, and lines of
+unsupported bursts, which send no RdCurr, are not held.
+
+The compare of the crossing's line with the 256 slots is registered in the
+core cycle before the fabric-phase cycle in which the line can be taken.
+Lines are taken, slots allocated and data written only in fabric-phase
+cycles, and a release in between frees only a slot whose data has been
+written, so the registered result still holds when it is used. A line that
+matches no waiting slot is therefore taken without delay. A held line holds
+every line behind it in the crossing, and reads of one line run at one per
+round trip. A read of a line that waits behind a write in the tracker keeps
+its slot waiting, so a second read of that line stops the read path until
+the write has retired and the first read's data has been written.
 
 6.3 H2D data credits and landing buffer
 ---------------------------------------
@@ -525,11 +601,12 @@ does not shorten it. All clocks must run while any reset is asserted.
    state is reset at the following one, 2 core cycles after that. The core
    side must stay in reset until then, or it could take a line that the
    fabric side is about to abandon. This needs 4 core cycles.
-3. The pclk side, which must see the core reset to send its control words
-   again. Its two-flop synchronizer catches a level for certain only if the
-   level lasts longer than one ``pclk`` period and the flop's setup and hold
-   window. This needs 12 core cycles (10.7 ns), which leaves 0.7 ns for the
-   window and for the skew between the reset's two edges.
+3. The pclk side, which must see the core reset to drop a start that is
+   still open and answer the core's restart. Its two-flop synchronizer
+   catches a level for certain only if the level lasts longer than one
+   ``pclk`` period and the flop's setup and hold window. This needs 12 core
+   cycles (10.7 ns), which leaves 0.7 ns for the window and for the skew
+   between the reset's two edges.
 
 The core reset must therefore be asserted for at least 12 core cycles inside
 the block, and 13 at the pin (11.6 ns).
@@ -549,23 +626,23 @@ inside the block, and two at the pin (3.6 ns).
 ``rst_apb_n`` must clear the following.
 
 1. The pclk control state, which needs one ``pclk`` edge.
-2. The control handshake. A request toggle sent at the last edge before the
-   reset takes effect is still taken by the core. Its synchronizer passes the
-   toggle within three core cycles, and the acknowledge toggles one cycle
-   later, 3.6 ns after the request. The acknowledge is caught cleanly by the
-   first stage of the pclk synchronizer at the next ``pclk`` edge, and leaves
-   the second stage one edge later. The pclk side restarts its handshake from
-   the acknowledge that it holds at the last reset edge, so that edge must be
-   the third of the reset.
+2. The start and clear requests. A request raised at the last edge before
+   the reset takes effect stays high for one ``pclk`` period, until the first
+   reset edge lowers it. The core's synchronizer passes the level within
+   three core cycles (2.7 ns), well inside that period, so the core takes
+   the request. The core takes a request only while it is high and its
+   acknowledge low, so the fall is never taken as a request, and the
+   acknowledge follows it down. This needs no edge beyond that of item 1.
 3. The status handshake, which restarts by itself because the core sends its
-   status again after each acknowledge.
+   status again after each acknowledge. The first word after the reset is
+   dropped, so a word captured before the core took a request of item 2
+   never reaches the registers.
 
-The APB reset must therefore be asserted for at least three ``pclk`` cycles
-inside the block, and four at the pin (40 ns).
+The APB reset must therefore be asserted for at least one ``pclk`` cycle
+inside the block, and two at the pin (20 ns).
 
 The derived lengths are compared with the minimums of the interface
-specification, section 7.2, below. The APB reset's minimum has no margin, so
-the pclk side must restart from the acknowledge as item 2 describes.
+specification, section 7.2, below.
 
 .. table:: Reset lengths
 
@@ -574,11 +651,15 @@ the pclk side must restart from the acknowledge as item 2 describes.
    ==============  ================  ================  ================  ========
    ``rst_core_n``  12 core cycles    13 core cycles    16 core cycles    3 cycles
    ``rst_fab_n``   1 fabric cycle    2 fabric cycles   8 fabric cycles   6 cycles
-   ``rst_apb_n``   3 pclk cycles     4 pclk cycles     4 pclk cycles     none
+   ``rst_apb_n``   1 pclk cycle      2 pclk cycles     4 pclk cycles     2 cycles
    ==============  ================  ================  ================  ========
 
 When several resets are asserted together, each must still meet its
-minimum, and the pclk side restarts once it sees the core out of reset.
+minimum. The pclk side answers the core's restart once its own reset has
+ended, and an APB reset that overlaps the core reset or its restart loses
+a start that the core has not taken and a DONE that is set (interface
+specification, section 7.1). ``rst_apb_n`` must be low from power-up
+(section 3.2).
 
 8 Memories
 ==========
@@ -1184,10 +1265,11 @@ model cycle by cycle.
    13   A byte-enable row is freed when its bytes     The bytes leave with the pull command and are not read    5
         are loaded into the pull command.             again, and the early free keeps enough rows for the full
                                                       rate (section 6.1).
-   14   ``BE_ROWS`` is 64.                            Bursts of partial lines in the workload ran out of 32
-                                                      rows at 991 write lines per 1000 fabric cycles. 64 rows
-                                                      keep the full rate up to about 98% partial lines
-                                                      (section 6.1).
+   14   ``BE_ROWS`` is 68.                            A partial line holds its row for about 67 fabric
+                                                      cycles, so 68 rows keep the full rate with every line
+                                                      partial. 64 rows carry 986 to 987.5 write lines per
+                                                      1000 fabric cycles at 95% partial lines and 955 at
+                                                      100% (section 6.1).
    15   ``TRACKER_DEPTH`` stays at 72.                No depth from 68 to 96 comes near 50,000 cells, and 68
                                                       misses the DMA write rate of a page flip (section 6.1).
    ===  ============================================  ========================================================  ====
