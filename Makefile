@@ -13,7 +13,7 @@ help:
 	@echo "make equiv            placed netlist proved equal to the RTL"
 	@echo "make check-floorplan  placed layout against the floorplan and scan targets"
 	@echo "make views            hand-off views of the routed block"
-	@echo "make signoff          every stage, and the sign-off of release 1.2 and release 1.3"
+	@echo "make signoff          every stage, and the sign-off of release 1.4"
 	@echo "make signoff-1.0      every stage of release 1.0 and its whole sign-off run"
 	@echo "make signoff-1.1      every stage of release 1.1 and its whole sign-off run"
 

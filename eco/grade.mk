@@ -166,4 +166,3 @@ eco2-picture: $(ECO2_LAYOUT)
 	$(ECO2_INNER) layout_picture LAYOUT_PICTURE=runs/eco2/layout.png
 
 signoff-1200: signoff-1200-run eco2-own-checks eco2-views-power
-signoff: signoff-1200

@@ -200,4 +200,7 @@ eco4-views-power: signoff-eco4-run
 eco4-picture: $(ECO4_LAYOUT)
 	$(ECO4_INNER) layout_picture LAYOUT_PICTURE=runs/eco4/layout.png
 
+# Release 1.4 is what make signoff signs off. Releases 1.2 and 1.3 keep
+# their targets (signoff-1200, signoff-spare) outside it.
 signoff-1.4: signoff-eco4-run eco4-own-checks eco4-views-power
+signoff: signoff-1.4

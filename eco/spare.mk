@@ -131,4 +131,3 @@ eco3-picture: $(ECO3_FLOW)/final.def eco/eco3/picture.tcl eco/eco3/mark_clusters
 	python3 eco/eco3/mark_clusters.py $(ECO3_FLOW)/final.def $(ECO3_FLOW)/layout_small.png runs/eco3/layout.png
 
 signoff-spare: signoff-spare-run eco3-own-checks eco3-views-power
-signoff: signoff-spare

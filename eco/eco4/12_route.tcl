@@ -33,7 +33,12 @@ if {[router_violations] > 0} {
 # ============================================================================
 # Fill
 # ============================================================================
+# Release 1.3's database was written from a DEF, which keeps no rules for
+# the supply pins, so they are given again before the new cells and the
+# fill are connected.
 filler_placement $fill_cells
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -report_file_name $report_dir/12_route_fill.rpt
 
