@@ -59,10 +59,12 @@ eco4-sim eco4-sim-four-state eco4-trace-check: eco4-%: $(ECO4_BUILD)/design.json
 ECO4_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO4_BUILD)/design.json"))["files"]))')
 
 # The sum of the copy's RTL is written only when it changes, so that a new
-# bench patch does not synthesize and lay out the ECO again.
+# bench patch does not synthesize and lay out the ECO again. It is kept
+# when make stops, which would otherwise lose it and lay out the ECO again.
+.PRECIOUS: $(ECO4_BUILD)/rtl.sum
 $(ECO4_BUILD)/rtl.sum: $(ECO4_BUILD)/design.json
-	cd $(ECO4_SRC) && sha256sum rtl/*.sv > $(abspath $@).new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	cd $(ECO4_SRC) && sha256sum rtl/*.sv > $(abspath $@).$$$$; \
+	  cmp -s $(abspath $@).$$$$ $(abspath $@) && rm $(abspath $@).$$$$ || mv $(abspath $@).$$$$ $(abspath $@)
 
 $(ECO4_FLOW)/1_synth.v: private FLOW_BUILD = $(ECO4_FLOW)
 $(ECO4_FLOW)/1_synth.v: private RTL_FILES = $(ECO4_RTL)

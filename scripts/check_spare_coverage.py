@@ -298,7 +298,8 @@ def beyond_radius(names, components, cells, units, grid):
 
 def used_spares(clusters, components, nets, cells):
     """Spares with an output on a net"""
-    spares = {name for names in clusters.values() for name in names}
+    ties = {f"{SPARE_PREFIX}{index}_tie" for index in clusters}
+    spares = {name for names in clusters.values() for name in names} - ties
     used = set()
     for connections in nets.values():
         for instance, pin in connections:
