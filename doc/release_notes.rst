@@ -2,6 +2,31 @@
 Sivash-DCB release notes
 ==========================
 
+Release 1.4, the repairs
+========================
+
+Release 1.4 is release 1.3 with ECO 4, six repairs of the RTL made as one
+functional ECO on the routed database of release 1.3: reads of one line
+reach the host one at a time, woken blocked reads leave oldest first, the
+byte-enable store holds 68 lines, the walk takes the page as it stands at
+the ``WALK_CMD`` write, a start or a DONE clear written before an APB
+reset takes effect, and ``STATUS`` shows BUSY fall and DONE rise in one
+``pclk`` cycle. The interface specification gives the rules, and its
+opening paragraphs say how releases 1.0 to 1.3 differ. Release 1.4 has the
+ports, pins, pin order and outline of release 1.0 and keeps the clock tree
+of release 1.3's registers. It adds the patches and scripts in
+``eco/eco4/``, the constraints ``constraints/func_eco4.sdc`` and
+``constraints/shift_eco4.sdc``, the sign-off configuration
+``signoff/sivash_dcb_eco4.toml`` and its functional timing models in
+``views/eco4/``.
+
+Release 1.4 is not released. Its whole sign-off run with ``--record``
+ended in SIGNOFF FAIL on setup and hold, a port buffer check,
+parasitics, power and drop, which now stand in ``signoff/pending``, and its release run has not been made.
+The figures of its whole
+sign-off run with ``--record`` are those of the README and of the run
+record "ECO 4, the repairs, 2026-12-26" in ``runs/``.
+
 Release 1.3, spare cells
 ========================
 
