@@ -1143,6 +1143,12 @@ they are.
                                                then holds. A reallocated entry's request can therefore go
                                                out twice under one CQID. Release 1.1 drops such a response
                                                (interface specification, sections 2.4 and 2.6).
+   held repeated reads (release 1.4)           A line whose low 16 address bits match a read still waiting
+                                               for its data is held at the read buffer's input with every
+                                               line behind it, so a master that reads one line again and
+                                               again gets one line per round trip, and lines a multiple of
+                                               4 MiB apart wait for each other. Exact matching of all 46
+                                               bits would cost about 7,700 more flops.
    three unreachable mutants                   ``wr_buf`` free bit of slot 211 stuck at 1, a bit of
                                                ``fab_xing``'s write occupancy, and ``rd_buf``'s
                                                ``tail_known`` stuck at 1 survive and cannot be reached. A
