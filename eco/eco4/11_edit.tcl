@@ -150,6 +150,8 @@ proc find_instance {name} {
 }
 
 source $::env(ECO_PATCH)
+escape_register_names $eco_registers
+move_port_loads
 
 foreach name [lsort -unique $eco_nets] {
   set net [[block] findNet $name]
@@ -191,6 +193,10 @@ foreach round {1 2 3} {
     place_beside_neighbours $inst
   }
 }
+
+# New cells take scan_en from the enable tree before placement, which
+# would otherwise buffer the port's net of 4,434 loads anew.
+set enable_joins [join_enable_nets]
 
 # Spares of release 1.3 take the new cells that they can stand for, then
 # added registers get their clock leaf and chain place.
@@ -255,15 +261,19 @@ foreach inst $eco_registers {
 }
 set gate_copies [split_gates $new_gates]
 set tree_clocked [dict merge $eco_register_clocks $clone_clocks $split_clocks]
+measure_leaves
 connect_tree_clocks [registers_by_name [dict keys $tree_clocked]] $tree_clocked
+clock_from_launch
 remove_idle_leaves
 set chain_splices [splice_chains $eco_registers]
 legalize_changed
 
-# Most nets lost their wires to the new placement, so global routing runs
-# on the whole block, and the detailed router keeps the wires of the nets
-# whose pins stand where they stood.
-foreach net [changed_nets] {
+# Most nets lost their wires to the new placement. Every signal net's wire
+# is taken off, so that global routing gives each net its guides and the
+# repair below times each net on them: in the first layout of release 1.4
+# the 5,011 nets that kept their detailed wires got no global route, and
+# so no wire parasitics in the repair's timing.
+foreach net [signal_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -386,6 +396,12 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
+# The incremental rounds route only the nets that changed in their own
+# round, and the guides of nets moved in an earlier round no longer reach
+# their pins. The last global route therefore runs on the whole block.
+global_route -congestion_report_file $report_dir/11_edit_congestion.rpt
+estimate_parasitics -global_routing
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -426,6 +442,7 @@ foreach line [list \
     [format "%-30s %d" spares_used      [llength $::spares_used]] \
     [format "%-30s %d" registers_added  [llength $eco_registers]] \
     [format "%-30s %d" chain_splices    $chain_splices] \
+    [format "%-30s %d" enable_joins     $enable_joins] \
     [format "%-30s %d" clock_gate_clones $gate_clones] \
     [format "%-30s %d" clock_gates_placed $gate_copies] \
     [format "%-30s %d" changed_nets     [llength [changed_nets]]] \

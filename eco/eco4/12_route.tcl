@@ -10,7 +10,7 @@ open_stage 11_edit $corners
 # ============================================================================
 # Detailed route
 # ============================================================================
-# Wires of untouched nets are kept, and only nets without wires are routed.
+# The edit stage took every signal wire off, so every net is routed here.
 # A second call goes on from the wires of the first where that one stopped
 # with violations left.
 set_routing_layers -signal $signal_layers

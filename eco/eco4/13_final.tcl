@@ -18,7 +18,12 @@ write_verilog $build_dir/final.v
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 read_constraints
-read_spef $build_dir/final.spef
+
+# Each corner is annotated with the parasitics on its own, so that neither
+# takes the other's.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 # ============================================================================
 # Timing, limits and clock-pin slew

@@ -37,6 +37,7 @@ proc distance {first second} {
 
 set leaf_count    0
 set leaf_siblings 2
+set leaf_reach    20.0
 set siblings      [dict create]
 
 # Places in buckets of 20 um of an array indexed by group and bucket,
@@ -227,10 +228,106 @@ proc clock_root {net through_gates} {
   return ""
 }
 
+# Once placed, each group takes the leaf within leaf_search whose latency
+# best fits it: the leaves' late arrivals at SS on the placement's
+# parasitics, against the median of the leaves that drive registers, less
+# the delay of a clock gate for a group of gates. Groups of gates on the
+# nearest leaf reached 411 ps at the registers and groups of registers 188
+# ps, against a median of 317 ps.
+set leaf_search    40.0
+set leaf_arrivals  [dict create]
+set leaf_targets   [dict create]
+
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 1 $pin]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc measure_leaves {} {
+  estimate_parasitics -placement
+  set ::leaf_arrivals [dict create]
+  set register_leaves [dict create]
+  set gate_delays {}
+  foreach inst [[block] getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_leaf_* $name]} {
+      set port [clock_root [[$inst findITerm A] getNet] 0]
+      if {$port eq ""} {
+        continue
+      }
+      set arrival [late_arrival [get_pins $name/Y]]
+      dict set ::leaf_arrivals $name $arrival
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          dict lappend register_leaves $port $arrival
+          break
+        }
+      }
+    } elseif {[string match ICG* $master] && [dict exists $::start_masters $name]} {
+      lappend gate_delays [expr {[late_arrival [get_pins $name/GCLK]] - [late_arrival [get_pins $name/CLK]]}]
+    }
+  }
+  set gate_delay [median $gate_delays]
+  set ::leaf_targets [dict create]
+  dict for {port arrivals} $register_leaves {
+    set target [median $arrivals]
+    dict set ::leaf_targets $port plain $target
+    dict set ::leaf_targets $port gated [expr {$target - $gate_delay}]
+  }
+  puts [format "leaf targets %s, clock gate delay %.1f ps" $::leaf_targets $gate_delay]
+}
+
+# Leaf of a port near a place whose latency best fits want, counting 0.5 ps
+# a micron of distance; the nearest where no arrival is known
+proc fitting_leaf {array_name port place want} {
+  upvar 1 $array_name buckets
+  if {$want eq ""} {
+    return [bucket_nearest buckets $port $place]
+  }
+  lassign [split [bucket_key $place] ,] column row
+  set rings [expr {int(ceil($::leaf_search / 20.0))}]
+  set best ""
+  set best_cost 1e12
+  for {set dx -$rings} {$dx <= $rings} {incr dx} {
+    for {set dy -$rings} {$dy <= $rings} {incr dy} {
+      set key "$port|[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![info exists buckets($key)]} {
+        continue
+      }
+      foreach entry $buckets($key) {
+        lassign $entry item other
+        set name [$item getName]
+        set gap  [expr {[distance $place $other] / double([dbu 1.0])}]
+        if {$gap > $::leaf_search || ![dict exists $::leaf_arrivals $name]} {
+          continue
+        }
+        set cost [expr {abs([dict get $::leaf_arrivals $name] - $want) + 0.5 * $gap}]
+        if {$cost < $best_cost} {
+          set best $item
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [bucket_nearest buckets $port $place]
+  }
+  return $best
+}
+
 # Added registers and clock gates on a clock port are split by place into
-# groups of at most leaf_group, and each group gets a leaf buffer of its own
-# beside the nearest leaf buffer of that clock: the same cell on the same
-# input net, so the group sees the latency of its neighbours.
+# groups of at most leaf_group, registers apart from gates, and each group
+# gets a leaf buffer of its own beside a leaf buffer of that clock: the same
+# cell on the same input net.
 proc connect_tree_clocks {registers clocks} {
   array set leaves {}
   foreach inst [[block] getInsts] {
@@ -251,10 +348,13 @@ proc connect_tree_clocks {registers clocks} {
     }
     lassign [dict get $clocks $name] kind port
     set iterm [$inst findITerm CLK]
-    dict lappend by_port $port [list $iterm [inst_centre $inst]]
+    set sort  [expr {[string match ICG* [[$inst getMaster] getName]] ? "gated" : "plain"}]
+    dict lappend by_port "$port $sort" [list $iterm [inst_centre $inst]]
   }
-  foreach port [lsort [dict keys $by_port]] {
-    foreach members [split_group [dict get $by_port $port]] {
+  foreach group [lsort [dict keys $by_port]] {
+    lassign $group port sort
+    set want [expr {[dict exists $::leaf_targets $port] ? [dict get $::leaf_targets $port $sort] : ""}]
+    foreach members [split_group [dict get $by_port $group]] {
       set sum_x 0
       set sum_y 0
       foreach member $members {
@@ -263,7 +363,7 @@ proc connect_tree_clocks {registers clocks} {
         incr sum_y [lindex $place 1]
       }
       set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-      set sibling [bucket_nearest leaves $port $centre]
+      set sibling [fitting_leaf leaves $port $centre $want]
       if {$sibling eq ""} {
         error "no leaf buffer of $port near $centre"
       }
@@ -282,6 +382,15 @@ proc connect_tree_clocks {registers clocks} {
       $leaf setSigType CLOCK
       [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
       [$buffer findITerm Y] connect $leaf
+      # A group far from its sibling gets its buffer half way between them.
+      # At the group's centre the buffer took the whole wire onto the net
+      # above, and its input reached 92 ps of slew at SS 120 um from its
+      # driver.
+      set sibling_place [inst_centre $sibling]
+      if {[distance $centre $sibling_place] > [dbu $::leaf_reach]} {
+        set centre [list [expr {([lindex $centre 0] + [lindex $sibling_place 0]) / 2}] \
+                         [expr {([lindex $centre 1] + [lindex $sibling_place 1]) / 2}]]
+      }
       $buffer setLocation {*}$centre
       $buffer setPlacementStatus PLACED
       lappend ::eco_instances $buffer
@@ -487,12 +596,18 @@ proc split_gates {gates} {
     }
     set clocks [dict merge $::eco_register_clocks $::clone_clocks]
     lassign [dict get $clocks [$gate getName]] kind port
+    # Synthesis gave the new row gates ICGx1, whose copies reached 156 ps
+    # of slew on six registers, so every copy takes the clone's cell.
+    set master [[ord::get_db] findMaster $::clone_gate]
+    if {[$gate getMaster] ne $master} {
+      $gate swapMaster $master
+    }
     set index 0
     foreach members [split_group $sinks] {
       if {$index == 0} {
         set target $gate
       } else {
-        set target [odb::dbInst_create [block] [$gate getMaster] "[$gate getName]_${index}"]
+        set target [odb::dbInst_create [block] $master "[$gate getName]_${index}"]
         foreach pin {ENA SE} {
           [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
@@ -535,5 +650,162 @@ proc remove_idle_leaves {} {
     set ::eco_instances [lsearch -all -inline -not -exact $::eco_instances $inst]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+  }
+}
+
+# ============================================================================
+# Names and input ports
+# ============================================================================
+# The database holds the brackets of a register's name escaped, as the
+# netlist reader stores release 1.3's. Added registers take the same form,
+# or the netlist and parasitics read their brackets as bus bits and lose
+# them (sign-off found 8,983 nets with partial parasitics).
+proc escape_register_names {registers} {
+  foreach inst $registers {
+    set name [$inst getName]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[string first "\\\[" $name] < 0 && $escaped ne $name} {
+      $inst rename $escaped
+      if {[dict exists $::eco_register_clocks $name]} {
+        dict set ::eco_register_clocks $escaped [dict get $::eco_register_clocks $name]
+        dict unset ::eco_register_clocks $name
+      }
+    }
+  }
+}
+
+# New cells on an input port's net move behind the port's input buffer, as
+# every load of release 1.3 stands, since sign-off wants a buffer between
+# each port and its logic.
+proc move_port_loads {} {
+  set added [dict create]
+  foreach inst $::eco_instances {
+    dict set added [$inst getName] 1
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}
+        || [$bterm getName] in $::case_ports} {
+      continue
+    }
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[string match input* [[$iterm getInst] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      continue
+    }
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer && [dict exists $added [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $output
+        lappend ::eco_nets [$net getName] [$output getName]
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Scan enable
+# ============================================================================
+# Cells on the scan_en port, which only the edits put there, take it from
+# the enable net of the nearest cell of release 1.3, at most enable_loads
+# each, so that they see the delay of the enable tree as their neighbours
+# do. Left on the port, they were buffered from it anew in placement, as a
+# second enable tree beside release 1.3's.
+set enable_loads 4
+
+proc join_enable_nets {} {
+  set port_net [[[block] findBTerm scan_en] getNet]
+  array set sources {}
+  set added {}
+  foreach inst [[block] getInsts] {
+    set pin [$inst findITerm SE]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[$pin getNet] eq $port_net} {
+      lappend added $inst
+    } else {
+      bucket_add sources enable $inst [inst_centre $inst]
+    }
+  }
+  set loads  [dict create]
+  set joined 0
+  foreach inst $added {
+    set pin [$inst findITerm SE]
+    # A source whose net is full is taken out of its bucket, and the next
+    # nearest is sought.
+    while 1 {
+      set source [bucket_nearest sources enable [inst_centre $inst]]
+      if {$source eq ""} {
+        error "no scan enable net near [$inst getName]"
+      }
+      set net [[$source findITerm SE] getNet]
+      set name [$net getName]
+      if {![dict exists $loads $name] || [dict get $loads $name] < $::enable_loads} {
+        break
+      }
+      set place [inst_centre $source]
+      set key "enable|[bucket_key $place]"
+      set sources($key) [lsearch -all -inline -not -exact $sources($key) [list $source $place]]
+    }
+    dict incr loads $name
+    $pin disconnect
+    $pin connect $net
+    lappend ::eco_nets $name
+    incr joined
+  }
+  return $joined
+}
+
+# ============================================================================
+# Registers clocked with their launch
+# ============================================================================
+# line_held compares the crossing's read line with the stored line bits of
+# all 256 slots in one core period. A leaf of its own clocked it 139 ps
+# before the crossing's read entries in a trial (SS), which the compare
+# could not make up. It is clocked from the leaf of the nearest read entry,
+# and the paths from it have over 200 ps to spare.
+set launch_clocks {
+  u_rd_buf.line_held$_DFF_P_  u_fab_xing.read_entry*
+}
+
+proc clock_from_launch {} {
+  foreach {name pattern} $::launch_clocks {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name"
+    }
+    set here [inst_centre $inst]
+    set best ""
+    set best_distance 1e12
+    foreach other [[block] getInsts] {
+      if {![string match $pattern [$other getName]] || [[$other findITerm CLK] getNet] eq "NULL"} {
+        continue
+      }
+      set gap [distance $here [inst_centre $other]]
+      if {$gap < $best_distance} {
+        set best $other
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      error "no register $pattern to clock $name"
+    }
+    set pin [$inst findITerm CLK]
+    set net [[$best findITerm CLK] getNet]
+    if {[$pin getNet] ne "NULL"} {
+      lappend ::eco_nets [[$pin getNet] getName]
+      $pin disconnect
+    }
+    $pin connect $net
+    lappend ::eco_nets [$net getName]
   }
 }
