@@ -20,12 +20,18 @@ of release 1.3's registers. It adds the patches and scripts in
 ``signoff/sivash_dcb_eco4.toml`` and its functional timing models in
 ``views/eco4/``.
 
-Release 1.4 is not released. Its whole sign-off run with ``--record``
-ended in SIGNOFF FAIL on setup and hold, a port buffer check,
-parasitics, power and drop, which now stand in ``signoff/pending``, and its release run has not been made.
-The figures of its whole
-sign-off run with ``--record`` are those of the README and of the run
-record "ECO 4, the repairs, 2026-12-26" in ``runs/``.
+Release 1.4 is not released. It was laid out twice. The whole sign-off
+run with ``--record`` on the first layout ended in SIGNOFF FAIL on setup
+and hold, a port buffer check, parasitics, power and drop. The second
+layout (commit f588cf8) lays out every net again on full global routes,
+with the added registers under the database's names and new port loads
+behind the input buffers, and its whole run with ``--record`` ended in
+SIGNOFF PASS with nothing of release 1.4 on the pending list: setup
++28.1 ps at SS, hold +7.4 ps at FF, drop 2.44% on VDD and 1.59% on VSS,
+and 86.1 mW on the workload at SS. Its own clock-tree and clock-slew
+checks fail, and its release run has not been made. The figures are
+those of the README and of the run record "ECO 4, the repairs,
+2026-12-26" in ``runs/``.
 
 Release 1.3, spare cells
 ========================

@@ -4,8 +4,8 @@ ECO 4, the repairs, 2026-12-26
 
 This record covers release 1.4, six repairs of the RTL made as one
 functional ECO on the routed database of release 1.3: the repairs and their
-tests, the edits, the layout and its trials, and the whole sign-off run
-with ``--record``.
+tests, the edits, two layouts with their trials, and a whole sign-off run
+with ``--record`` on each.
 
 1 Start database
 ================
@@ -96,8 +96,8 @@ and the ECO 13,726 gates. All 4,434 registers are base-layer cells: a
 spare flop keeps its own name, and the crossing constraints, the
 equivalence checks and later ECOs find registers by the RTL's names.
 
-4 Layout
-========
+4 First layout
+==============
 
 ``make eco4-layout`` runs ``11_edit``, ``12_route`` and ``13_final``
 (``eco/eco4/``). The trials below set the stage's rules, and each
@@ -154,8 +154,8 @@ The worst setup path runs from the crossing's read line
 and the matches reduce to one flop in a core period. The clock-pin slew
 misses lie on the nets of the new row gates' copies.
 
-5 Sign-off
-==========
+5 First sign-off run
+====================
 
 ``make signoff-eco4-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` ran the
 whole sign-off of ``signoff/sivash_dcb_eco4.toml`` on the layout of commit
@@ -205,7 +205,137 @@ layout's chain splice on a register whose clock it could not trace, and
 was not finished. The scripts at commit 1d17cd3 are those of the recorded
 layout.
 
-6 Not done or not checked
+6 Second layout
+===============
+
+The second layout (commit f588cf8) goes at the causes of section 5. Each
+trial below was laid out from release 1.3 in a build folder of its own and
+added the rule named to the one before it. The figures are the final
+stage's, on the flow's parasitics, and the clock figures are the own
+checks'.
+
+- In the first layout the 5,011 nets that kept their detailed wires had no
+  global route, and the repair timed them without wire parasitics. The
+  edit stage now takes every signal wire off before global routing and
+  routes the whole block again after the last repair round, and the
+  router routes every net. With the true parasitics the line compare
+  missed by 100.6 ps at global route: its launch registers, the
+  crossing's read entries, were clocked at 406.6 ps and ``line_held`` at
+  267.4 ps, on a leaf buffer of its own beside a shallow leaf.
+- ``line_held`` is now clocked from the leaf of the nearest read entry.
+  The paths from it had over 200 ps to spare.
+- The added registers take the escaped names of the database, and new
+  loads on input ports move behind the ports' input buffers.
+- The new cells took ``scan_en`` from the port, whose net of 4,434 loads
+  placement buffered anew. They now take it from the nearest enable net
+  of release 1.3, four to a net.
+- A new leaf buffer stood at its group's centre, up to 120 µm from its
+  driver, which put the whole wire on the net above. It now stands half
+  way to its sibling when that is over 20 µm away. The copies of the new
+  row gates were ICGx1 and now take the clones' ICGx5.
+- Each group of added registers or gates takes the leaf, within 40 µm,
+  whose latency at placement best fits the median of the leaves that
+  drive registers, less a clock gate's delay for a group of gates.
+
+.. table:: Trials of the second layout
+
+   ==================================  ================  ==============  =================  =======================
+   Rule added                          Setup SS, hold    Clock-pin slew  Limit misses       clk_core latency (SS)
+                                       FF                (SS)                               and skew
+   ==================================  ================  ==============  =================  =======================
+   wires off, names escaped, port      -62.6 ps,         168.9 ps        437                not run
+   loads behind the buffers            +9.2 ps
+   ``line_held`` on the read entries'  +17.3 ps,         156.4 ps        270                191.0 to 412.6 ps,
+   leaf, enable nets of release 1.3    +4.0 ps                                              221.6 ps
+   leaves half way, ICGx5 copies       +20.3 ps,         69.0 ps         27                 191.9 to 415.5 ps,
+                                       +3.8 ps                                              223.6 ps
+   leaves fitted by latency (landed)   +16.3 ps,         70.7 ps         25                 234.0 to 394.4 ps,
+                                       +8.0 ps                                              160.4 ps
+   leaves moved on the global routes   +12.0 ps,         79.7 ps         70                 not run
+                                       +3.1 ps
+   ==================================  ================  ==============  =================  =======================
+
+Sign-off's slack, electrical and parasitics checks (``--only``) passed on
+the second and fourth trials, with setup +25.0 ps and +28.1 ps at SS and
+hold +8.9 ps and +7.4 ps at FF. In the fourth, on the flow's parasitics,
+the registers of release 1.3 are clocked at 297.3 to 348.3 ps at SS and
+the groups of added ones at 231.1 to 390.6 ps. A group's registers lie
+within 7.3 ps of each other, so the spread lies between groups. The last
+trial made 77 moves of new leaves in two passes, each to another leaf
+that made up the difference that the global routes foretold. The groups still ran from 243.3 to 399.6 ps
+once routed, and every stage figure was worse, so it was not landed. The
+landed scripts lay out the fourth trial, and ``make eco4-layout`` in the
+checkout gave the same DEF, netlist and parasitics byte for byte.
+
+.. table:: Stage figures of the second layout
+
+   ==================================  ====================  ====================
+   Figure                              First layout          Second layout
+   ==================================  ====================  ====================
+   placed cells (flow)                 141,540               143,519
+   standard-cell area (flow)           22,882.9 µm²          23,040.8 µm²
+   start cells moved                   64,532                64,799
+   setup at SS, flow's parasitics      -30.5 ps              +16.3 ps
+   hold at FF, flow's parasitics       +7.4 ps               +8.0 ps
+   worst clock-pin slew at SS          186.3 ps              70.7 ps
+   limit misses (slew, load, fanout)   379                   25
+   router violations                   0                     0
+   ==================================  ====================  ====================
+
+On the full global routes the last hold repair found 18,159 endpoints
+under its 20 ps margin, led and ended by scan hops, and added 17,198
+buffers.
+Hold cells are 8.34% of the cell area (own check), against 8.17% in the
+first layout.
+
+7 Second sign-off run
+=====================
+
+``make -k signoff-1.4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4`` ran the
+whole sign-off of ``signoff/sivash_dcb_eco4.toml`` on the layout of commit
+f588cf8, from 22:04 to 23:17, with the five rows of section 5 taken off
+``signoff/pending`` (b78f09f), and then the own checks and the power
+figure of the views. It ended in SIGNOFF PASS and wrote 20 figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1044 s
+   PASS  power        5 of 5 items passed, 1413 s
+   PASS  ir           2 of 2 items passed, 1837 s
+   PASS  mutants      2 of 2 items passed, 4411 s
+   SIGNOFF PASS sivash_dcb_eco4: 30 passed; not applicable: antenna, levels, faults, record
+
+.. table:: Sign-off figures of the two runs
+
+   ==================================  =========================  =========================
+   Figure                              First run (1d17cd3)        Second run (f588cf8)
+   ==================================  =========================  =========================
+   setup slack at SS (func)            -15.5 ps                   +28.1 ps
+   hold slack at FF                    -16.1 ps                   +7.4 ps
+   ports with no input buffer          4                          0
+   nets with partial parasitics        8,983                      0
+   power on the workload at SS         not run                    86.1 mW
+   static IR drop, VDD and VSS         not run                    2.44%, 1.59%
+   mutants caught, all and control     28 of 30, 18 of 20         28 of 30, 19 of 20
+   placed cells                        141,540                    143,519
+   standard-cell area                  22,882.9 µm²               23,040.8 µm²
+   frozen (ports, pins, order,         pass                       pass, 0 changes each
+   outline, clock tree)
+   ==================================  =========================  =========================
+
+The worst setup path now runs within the write crossing
+(``u_fab_xing.core_reset_seen`` to ``writes_outstanding[8]``), and the
+worst hold path at FF is a scan hop between two stored line bits. The
+mutant that survived the first run (``answer_synced`` stuck at 1 in
+``apb_xing``'s restart) is caught by the new case of the reset sweep, and
+the three that survive are those that the specification, section 13.5,
+lists as unreachable. ``make eco4-own-checks`` passed hold area (8.34%),
+SLVT share (10.48%), spare coverage (17.88 µm at most), start utilization,
+scan shift (20 chains of 147 to 2,726 flops) and reset unknowns, and failed
+the clock-tree and clock-slew checks of section 8.
+
+8 Not done or not checked
 =========================
 
 - The ECO's own check of the edits (``make eco4-layout-check``) cannot
@@ -215,9 +345,16 @@ layout.
   gates, stands in for it.
 - ``eco/eco4/11_edit.tcl`` and ``12_route.tcl`` repeat most of ECO 1's
   scripts, because ECO 1's are those of a released layout.
-- The own clock-tree check failed: ``clk_core`` insertion 405.4 ps at SS
-  against 350 ps, and skew 212.0 ps, 159.3 ps and 134.5 ps at SS, TT and
-  FF against 80 ps.
-- The scan chains run from 147 to 2,691 flops, because the new flops join
+- The own clock-tree check fails on the second layout: ``clk_core``
+  insertion 394.4 ps at SS against 350 ps, and skew 160.4 ps, 121.9 ps
+  and 103.0 ps at SS, TT and FF against 80 ps (first layout: 405.4 ps,
+  and 212.0, 159.3 and 134.5 ps). The groups of added registers hang on
+  leaf buffers of their own, and their latencies spread over 160 ps.
+  Foretold at placement or on the global routes, they did not fit the
+  routed figures, and no stage after routing balances them.
+- The own clock-slew check fails on the second layout: 25 clock pins over
+  60 ps at SS, the worst 72.7 ps at ``u_rd_buf.g_slot[71].line[10]``, and
+  one at TT and FF (first layout: 137 pins, the worst 92.3 ps).
+- The scan chains run from 147 to 2,726 flops, because the new flops join
   the chains nearest to them. ``make eco4-own-checks`` shifted all 20
   without a wrong bit.
