@@ -29,9 +29,12 @@ behind the input buffers, and its whole run with ``--record`` ended in
 SIGNOFF PASS with nothing of release 1.4 on the pending list: setup
 +28.1 ps at SS, hold +7.4 ps at FF, drop 2.44% on VDD and 1.59% on VSS,
 and 86.1 mW on the workload at SS. Its own clock-tree and clock-slew
-checks fail, and its release run has not been made. The figures are
-those of the README and of the run record "ECO 4, the repairs,
-2026-12-26" in ``runs/``.
+checks fail. A release run of commit 31b9a50 rebuilt every layout byte
+for byte and passed each check that ended, and was stopped in its last
+timing audit, before its verdict, so release 1.4 has no release run. The
+figures are those of the README and of the run records "ECO 4, the
+repairs, 2026-12-26" and "Release run of 1.4, not ended, 2026-12-26" in
+``runs/``.
 
 Release 1.3, spare cells
 ========================

@@ -44,3 +44,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,04:57,59d875f,release 1.3 (ECO 3) --record,signoff (OPEN),17.4,0.0,3.5,,0,110335,18815.3,57.4,2026-12-26_eco3.rst,"make signoff-spare-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; signoff/sivash_dcb_spare.toml: SIGNOFF OPEN, 29 passed, rebuilt open (timing models beyond 1% or 0.5 ps, listed in signoff/pending); frozen 2572 added, 0 removed, 0 resized, 0 moved, 241 nets rerouted (tie nets); 241 clusters, worst distance 18.19 um; own checks 8 passed; memory in use at most 26.1 GB"
 2026-12-26,20:31,1d17cd3,release 1.4 (ECO 4) --record,signoff (FAIL),-15.5,,-16.1,,0,141540,22882.9,,2026-12-26_eco4.rst,"make signoff-eco4-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; signoff/sivash_dcb_eco4.toml: SIGNOFF FAIL, 25 passed; failed slack, electrical, parasitics, power, ir (power and ir did not run: added register names with plain brackets), each added to signoff/pending after the run; frozen 40264 added, 9059 removed, 11960 resized, 64532 moved; 613 spares used; own checks 6 of 8 passed (clock-tree, clock-slew failed); 77 min"
 2026-12-26,23:17,b78f09f,release 1.4 (ECO 4) second layout --record,signoff (PASS),28.1,0.0,7.4,,0,143519,23040.8,,2026-12-26_eco4.rst,"make -k signoff-1.4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 on the layout of f588cf8, with the five ECO 4 rows off signoff/pending; signoff/sivash_dcb_eco4.toml: SIGNOFF PASS, 30 passed; frozen 42023 added, 8839 removed, 10485 resized, 64799 moved, 0 changes to ports, pins, pin order, outline and clock tree; 86.1 mW, drop 2.44% VDD and 1.59% VSS; mutants 28 of 30 and 19 of 20; own checks 6 of 8 passed (clock-tree, clock-slew failed); 73 min"
+2026-12-26,23:39,31b9a50,release run of 1.4 (clean clone; not ended),signoff (stopped),,,,,,,,,2026-12-26_release_1.4.rst,"make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3 in a clean clone beside the checkout with an empty build folder; every check that ended passed (the last, mutants, at 5401 s); stopped in the shift-mode timing audit at SS before its verdict; layouts of 1.0 and ECO 1 to ECO 4 equal the checkout's byte for byte; own checks 6 of 8 passed (clock-tree, clock-slew failed)"
