@@ -316,9 +316,8 @@ with a scan twin has only an inverted output, which takes an inverter
 wherever the true output is used, and a tracker entry costs about 400
 cells in flops. The tracker depth of 72 is what the DMA write rate during a
 page flip needs (the Sivash-DCB specification, sections 4 and 6.1). The
-miss is not listed in ``signoff/pending``, whose rows beyond the locked
-list sign-off's lock check refuses unless they name a tool fault. Figures
-that rest on the typical-only SRAM models are estimates.
+miss stands in ``signoff/pending`` under ``cell_count``. Figures that rest
+on the typical-only SRAM models are estimates.
 
 The views below are built by ``make views`` from the routed database.
 

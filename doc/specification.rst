@@ -255,9 +255,8 @@ output is used, and 10,950 of the 14,641 inverters of the netlist take a
 flop's QN output. The figure of about 50,000 leaves no room for these
 inverters and the cost of a tracker entry in flops (about 400 cells), so
 the block is well above it at any tracker depth. Section 6.1 gives the
-depth that was kept. The miss is not listed in ``signoff/pending``,
-whose rows beyond the locked list sign-off's lock check refuses unless
-they name a tool fault.
+depth that was kept. The miss stands in ``signoff/pending`` under
+``cell_count``.
 
 Reads hold no tracker entry. A RdCurr leaves no coherence state at the
 device, so the only state of a read is its slot in the read buffer, which
