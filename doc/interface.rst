@@ -581,11 +581,13 @@ No reset starts a walk.
                     error count. A DONE that is set stays set, because the core takes it back from the
                     pclk side as it restarts. The fabric side is held in reset as well, so every
                     outstanding AXI transaction is abandoned without a response. The link layer is
-                    reset by the same signal. A start written while the core is in reset waits on the
-                    pclk side with BUSY reading 1, and runs once the core has restarted, no sooner
-                    than 64 core cycles after the reset ends. A start that meets the reset's assertion
-                    is abandoned like a walk in progress. An APB reset that overlaps the core reset or
-                    the restart after it loses a waiting start and clears DONE.
+                    reset by the same signal. A start whose write completes before the pin falls, or at
+                    one of the next two to four ``pclk`` edges, before the pclk side has seen the reset
+                    (Sivash-DCB specification, section 3.2), is abandoned like a walk in progress, also
+                    when the reset has ended by then. A later start waits on the pclk side with BUSY
+                    reading 1, and runs once the core has restarted, no sooner than 64 core cycles
+                    after the reset ends. An APB reset that overlaps the core reset or the restart
+                    after it loses a waiting start and clears DONE.
    ``rst_fab_n``    Resets the AXI slave and abandons its outstanding transactions. The core side
                     completes every link transaction that it has issued or accepted, discards the B
                     and R results of those transactions, and accepts no new line from the fabric until

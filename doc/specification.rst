@@ -183,6 +183,12 @@ pclk side passes through a two-flop synchronizer. The pclk side then drops a
 start that is still open, keeps a clear, and answers with ``answer_done``,
 which the core loads into its DONE, so a core reset keeps a DONE that is
 set. A start written after that is held until the core has restarted. The
+pclk side sees the reset two to four ``pclk`` edges after ``rst_core_n``
+falls: the core's three-flop reset synchronizer and ``restart`` take at most
+four core cycles (3.6 ns at most), and the synchronizer output rises at the second
+``pclk`` edge after ``restart``, or at the third when its first flop resolves
+late. A start whose write completes at that edge or before it is dropped at
+the next edge, also when a short reset has ended by then. The
 core takes the answer no sooner than 64 core cycles after its reset ends. At
 power-up the pclk side runs from its random state for up to three ``pclk``
 edges before its reset synchronizer asserts, and can raise the answer and a
