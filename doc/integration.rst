@@ -312,12 +312,11 @@ After a reset the bridge's ready outputs stay low until its reset
 synchronizers release, three fabric cycles after the pin rises or longer
 after a core reset.
 
-Reads of one line reach the host one at a time, and so do reads of lines a
-multiple of 4 MiB apart, so a master that reads one line again and again
-gets one line per round trip. A read line held in this way also holds the
-read lines behind it. A second read of a line whose first read waits behind
-a write therefore stops the read path until that write has retired and the
-first read's data has arrived (interface specification, section 6).
+Reads of one line reach the host one at a time, so a master that reads one
+line again and again gets one line per round trip. Up to four such reads
+are held in the bridge while reads of other lines pass them, and a fifth
+stops the read path until the first held read has gone to the host
+(interface specification, section 6).
 
 5 Supply
 ========

@@ -397,9 +397,10 @@ The slave accepts at most one AW, one W and one AR transfer in each fabric
 cycle. Up to 64 write bursts can be outstanding from AW until their B is
 offered, so 65 while a B waits for ``axi_bready``, and the write buffer
 holds 256 lines. The read buffer holds 256 lines, one for each read line
-from its RdCurr until the line leaves the buffer for the R channel, where up
-to four lines wait for ``axi_rready``. Up to 260 RdCurr can therefore be
-outstanding without an R handshake. The slave splits one read burst at a
+from its RdCurr, or from the cycle in which it is held behind an earlier
+read of its line (section 6), until the line leaves the buffer for the R
+channel, where up to four lines wait for ``axi_rready``. Up to 260 RdCurr
+can therefore be outstanding without an R handshake. The slave splits one read burst at a
 time and holds two more AR transfers, so the lines of accepted bursts wait
 in the slave while no slot is free, and ``axi_arready`` falls while both
 AR places are taken. Beyond these limits the ready signals stay low.
@@ -517,29 +518,27 @@ the allocation of its tracker entry to its retire.
                                                 reaches the tracker, the RdCurr is sent only after the
                                                 youngest entry of the line has retired. That entry can
                                                 be a walk request chained behind the write. The read
-                                                returns the written data, provided that the host orders
-                                                at GO (Sivash-DCB integration notes, section 3.3).
-                                                Up to four such reads wait, and a fifth stalls the read
-                                                path. Woken reads leave oldest first. Reads of other
-                                                lines keep issuing. A second read of the waiting line
-                                                stops at the read buffer's input, and every read line
-                                                behind it waits with it, until the first read's data
-                                                has been written into the buffer (read after read).
+                                                returns the written data, provided that the host
+                                                orders at GO (Sivash-DCB integration notes, section
+                                                3.3). Up to four such reads wait, and a fifth stalls
+                                                the read path. Woken reads leave oldest first. Reads
+                                                of other lines keep issuing. A later read of the
+                                                waiting line is held in the read buffer (read after
+                                                read).
    write after write, same line                 The later request is sent only after the earlier write
                                                 retires, so the host sees the writes in AXI order.
    write after read, same line                  Free. The read returns the old or the new data.
-   read after read                              Reads of one line reach the host one at a time. A line
-                                                of a supported read burst passes from the AXI slave to
-                                                the read buffer only while no read slot that waits for
-                                                its data holds the same line address bits 15 to 0,
-                                                whatever its ID. Its RdCurr is therefore sent only
-                                                after the data of every earlier read of the line has
-                                                been written into the buffer, and a later read of one
-                                                ID and one line never returns an older line than an
-                                                earlier one. Lines a multiple of 4 MiB apart share
-                                                those bits and are held in the same way. A held line
-                                                holds every read line behind it. Reads of other lines
-                                                are free on the link. R follows AR order for each ID.
+   read after read                              Reads of one line reach the host one at a time. A read
+                                                of a line that an earlier read, of any ID, still waits
+                                                for is held in the read buffer, and its RdCurr is sent
+                                                only after the data of every earlier read of the line
+                                                has been written into the buffer. A later read of one
+                                                ID and one line therefore never returns an older line
+                                                than an earlier one. Lines are compared on all 46
+                                                address bits. Up to four reads are held, and a fifth
+                                                stalls the read path. Reads of other lines keep
+                                                issuing past held reads and are free on the link. R
+                                                follows AR order for each ID.
    snoop against each entry state               As in section 2.5.
    GO before WritePull, or after                The same result in both orders. The data leaves on the
                                                 WritePull, the retire waits for both.

@@ -438,32 +438,39 @@ cycles. Empty cells are not measured.
 6.2 Read slots
 --------------
 
-A read line holds a read-buffer slot from its RdCurr to its release on R,
-about 66 fabric cycles at this round trip. One read line per fabric cycle
+A read line holds a read-buffer slot from its RdCurr, or from its hold
+behind an earlier read of its line, to its release on R, about 66 fabric
+cycles at this round trip. One read line per fabric cycle
 therefore keeps about 66 of the 256 slots busy, and the others absorb the
 R order between IDs.
 
 The slot tables hold, for each slot, the high bits of the AXI ID, the last
-and error flags and bits 15 to 0 of the line address, written at allocation,
-and the next slot of its order class. The host may answer two RdCurr of one
-line in either order, so a line is not taken from the crossing while a slot
-that waits for its data (allocated, data not yet written) holds the same 16
-address bits, whatever its ID. It is taken in the next fabric cycle after
-that slot's data has been written. Reads of one line therefore reach the
-host one at a time (interface specification, section 6). Lines that differ
-only above bit 15, a multiple of 4 MiB apart, are held as well, and lines of
-unsupported bursts, which send no RdCurr, are not held.
+and error flags and the 46-bit line address, written at allocation, and
+the next slot of its order class. The host may answer two RdCurr of one
+line in either order, so a read goes to the tracker only once no earlier
+read of its line waits for its data (slot allocated, data not yet
+written), whatever its ID. A line that matches a waiting slot is still
+taken from the crossing and given its slot, and its read is held in one of
+four places of the read buffer. Reads of other lines pass it, and the read
+path stops only when a fifth read must be held. Lines of unsupported
+bursts, which send no RdCurr, are never held.
 
-The compare of the crossing's line with the 256 slots is registered in the
-core cycle before the fabric-phase cycle in which the line can be taken.
-Lines are taken, slots allocated and data written only in fabric-phase
-cycles, and a release in between frees only a slot whose data has been
-written, so the registered result still holds when it is used. A line that
-matches no waiting slot is therefore taken without delay. A held line holds
-every line behind it in the crossing, and reads of one line run at one per
-round trip. A read of a line that waits behind a write in the tracker keeps
-its slot waiting, so a second read of that line stops the read path until
-the write has retired and the first read's data has been written.
+The crossing's line is compared with the full line address of every
+waiting slot in the core cycle before the fabric-phase cycle in which it
+can be taken, and the result is registered, together with the one slot of
+its line whose RdCurr has already gone, if there is one. Lines are taken,
+slots allocated and data written only in fabric-phase cycles, and a
+release in between frees only a slot whose data has been written, so the
+registered result still holds when it is used. The crossing keeps the line
+address at its head in a flop of its own, so that the compare starts at a
+flop and not behind the entry select. A held read waits for the slot of the
+read before it: the slot already sent, or that of the last older held read
+of its line once that read is sent. It goes to the tracker in the next
+fabric cycle after that slot's data has been written, when no older held
+read of its line is left and the tracker takes it, so reads of one line
+reach the tracker in AXI order. A read that waits behind a write in the
+tracker keeps its slot waiting, so later reads of its line are held until
+the write has retired and the read's data has been written.
 
 6.3 H2D data credits and landing buffer
 ---------------------------------------
@@ -1148,12 +1155,6 @@ they are.
                                                then holds. A reallocated entry's request can therefore go
                                                out twice under one CQID. Release 1.1 drops such a response
                                                (interface specification, sections 2.4 and 2.6).
-   held repeated reads (release 1.4)           A line whose low 16 address bits match a read still waiting
-                                               for its data is held at the read buffer's input with every
-                                               line behind it, so a master that reads one line again and
-                                               again gets one line per round trip, and lines a multiple of
-                                               4 MiB apart wait for each other. Exact matching of all 46
-                                               bits would cost about 7,700 more flops.
    three unreachable mutants                   ``wr_buf`` free bit of slot 211 stuck at 1, a bit of
                                                ``fab_xing``'s write occupancy, and ``rd_buf``'s
                                                ``tail_known`` stuck at 1 survive and cannot be reached. A

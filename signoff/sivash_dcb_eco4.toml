@@ -52,7 +52,12 @@ except = [
   "clkbuf_eco4_*",
   "*_eco4*",
   "u_rd_buf.g_slot*.line*",
-  "u_rd_buf.line_held*",
+  "u_rd_buf.line_same*",
+  "u_rd_buf.line_stale*",
+  "u_rd_buf.slot_sent_match*",
+  "u_fab_xing.read_head_addr*",
+  "u_rd_buf.held_*",
+  "u_rd_buf.slot_held*",
   "u_tracker.g_row*6*",
   "u_tracker.row_owner*",
   "u_tracker.row_owned*",
@@ -76,6 +81,19 @@ min    = 1000
 [[goal]]
 figure = "late_combined"
 value  = "bench_late_combined_write_lines_per_kcycle"
+
+# ==========================================================================
+# Goals of release 1.4
+# ==========================================================================
+# Reads of distinct lines whose low 16 line address bits meet, in two
+# streams 4 MiB apart and at random addresses, at the read rate
+[[goal]]
+figure = "bench_two_stream_read_lines_per_kcycle"
+min    = 1000
+
+[[goal]]
+figure = "bench_random_read_lines_per_kcycle"
+min    = 1000
 
 # ==========================================================================
 # Hand-off views

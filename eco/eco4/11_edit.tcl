@@ -195,7 +195,7 @@ foreach round {1 2 3} {
 }
 
 # New cells take scan_en from the enable tree before placement, which
-# would otherwise buffer the port's net of 4,434 loads anew.
+# would otherwise buffer the port's net of 12,616 loads anew.
 set enable_joins [join_enable_nets]
 
 # Spares of release 1.3 take the new cells that they can stand for, then

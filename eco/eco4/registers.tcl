@@ -564,11 +564,15 @@ proc clone_gates {registers} {
 # their wires within the slew limit. Once placed, the registers of each new
 # gate are split in halves along the longer side until each group holds at
 # most leaf_group, and each group gets a copy of the gate at its centre,
-# clocked from the nearest leaf.
-set leaf_group 6
+# clocked from the nearest leaf. Groups of 6 took more leaf buffers than
+# release 1.3 has leaves to copy, once each slot stored 46 line bits.
+set leaf_group 16
 
-proc split_group {sinks} {
-  if {[llength $sinks] <= $::leaf_group} {
+proc split_group {sinks {size ""}} {
+  if {$size eq ""} {
+    set size $::leaf_group
+  }
+  if {[llength $sinks] <= $size} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 1 0}]
@@ -577,8 +581,8 @@ proc split_group {sinks} {
                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -integer -index [list 1 $axis] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] \
-                 [split_group [lrange $sorted $half end]]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_group [lrange $sorted $half end] $size]]
 }
 
 proc split_gates {gates} {
@@ -715,11 +719,18 @@ proc move_port_loads {} {
 # Scan enable
 # ============================================================================
 # Cells on the scan_en port, which only the edits put there, take it from
-# the enable net of the nearest cell of release 1.3, at most enable_loads
-# each, so that they see the delay of the enable tree as their neighbours
-# do. Left on the port, they were buffered from it anew in placement, as a
-# second enable tree beside release 1.3's.
-set enable_loads 4
+# the enable net of the nearest cell of release 1.3, so that they see the
+# delay of the enable tree as their neighbours do. Left on the port, they
+# were buffered from it anew in placement, as a second enable tree beside
+# release 1.3's. They are split by place into groups of at most
+# enable_group, and each group gets a buffer of its own on that net. A net
+# of release 1.3 takes at most enable_loads such buffers: with one load for
+# each added cell, the nets near the read buffer were full before a third
+# of its 12,616 added flops had an enable.
+set enable_loads  4
+set enable_group  16
+set enable_buffer BUFx2_ASAP7_75t_R
+set enable_count  0
 
 proc join_enable_nets {} {
   set port_net [[[block] findBTerm scan_en] getNet]
@@ -731,21 +742,29 @@ proc join_enable_nets {} {
       continue
     }
     if {[$pin getNet] eq $port_net} {
-      lappend added $inst
+      lappend added [list $pin [inst_centre $inst]]
     } else {
       bucket_add sources enable $inst [inst_centre $inst]
     }
   }
+  set master [[ord::get_db] findMaster $::enable_buffer]
   set loads  [dict create]
   set joined 0
-  foreach inst $added {
-    set pin [$inst findITerm SE]
+  foreach members [split_group $added $::enable_group] {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 1 0]
+      incr sum_y [lindex $member 1 1]
+    }
+    set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+
     # A source whose net is full is taken out of its bucket, and the next
     # nearest is sought.
     while 1 {
-      set source [bucket_nearest sources enable [inst_centre $inst]]
+      set source [bucket_nearest sources enable $centre]
       if {$source eq ""} {
-        error "no scan enable net near [$inst getName]"
+        error "no scan enable net near $centre"
       }
       set net [[$source findITerm SE] getNet]
       set name [$net getName]
@@ -757,10 +776,22 @@ proc join_enable_nets {} {
       set sources($key) [lsearch -all -inline -not -exact $sources($key) [list $source $place]]
     }
     dict incr loads $name
-    $pin disconnect
-    $pin connect $net
-    lappend ::eco_nets $name
-    incr joined
+
+    set index  [incr ::enable_count]
+    set buffer [odb::dbInst_create [block] $master "scanbuf_eco4_${index}"]
+    set output [odb::dbNet_create [block] "scan_en_eco4_${index}"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$centre
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_instances $buffer
+    foreach member $members {
+      set pin [lindex $member 0]
+      $pin disconnect
+      $pin connect $output
+      incr joined
+    }
+    lappend ::eco_nets $name [$output getName]
   }
   return $joined
 }
@@ -768,44 +799,48 @@ proc join_enable_nets {} {
 # ============================================================================
 # Registers clocked with their launch
 # ============================================================================
-# line_held compares the crossing's read line with the stored line bits of
-# all 256 slots in one core period. A leaf of its own clocked it 139 ps
-# before the crossing's read entries in a trial (SS), which the compare
-# could not make up. It is clocked from the leaf of the nearest read entry,
-# and the paths from it have over 200 ps to spare.
+# line_same takes the compare of the crossing's read line with the stored
+# line of all 256 slots in one core period. A leaf of its own clocked the
+# compare's register 139 ps before the crossing's read entries in a trial
+# (SS), which the compare could not make up. It is clocked from the leaf of
+# the nearest flop of the line's address.
 set launch_clocks {
-  u_rd_buf.line_held$_DFF_P_  u_fab_xing.read_entry*
+  u_rd_buf.line_same*  u_fab_xing.read_head_addr*
 }
 
 proc clock_from_launch {} {
   foreach {name pattern} $::launch_clocks {
-    set inst [[block] findInst $name]
-    if {$inst eq "NULL"} {
-      error "no register $name"
-    }
-    set here [inst_centre $inst]
-    set best ""
-    set best_distance 1e12
-    foreach other [[block] getInsts] {
-      if {![string match $pattern [$other getName]] || [[$other findITerm CLK] getNet] eq "NULL"} {
-        continue
-      }
-      set gap [distance $here [inst_centre $other]]
-      if {$gap < $best_distance} {
-        set best $other
-        set best_distance $gap
+    set registers {}
+    set launches  {}
+    foreach inst [[block] getInsts] {
+      if {[string match $name [$inst getName]]} {
+        lappend registers $inst
+      } elseif {[string match $pattern [$inst getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        lappend launches $inst
       }
     }
-    if {$best eq ""} {
-      error "no register $pattern to clock $name"
+    if {$registers eq {} || $launches eq {}} {
+      error "no register $name or $pattern"
     }
-    set pin [$inst findITerm CLK]
-    set net [[$best findITerm CLK] getNet]
-    if {[$pin getNet] ne "NULL"} {
-      lappend ::eco_nets [[$pin getNet] getName]
-      $pin disconnect
+    foreach inst $registers {
+      set here [inst_centre $inst]
+      set best ""
+      set best_distance 1e12
+      foreach other $launches {
+        set gap [distance $here [inst_centre $other]]
+        if {$gap < $best_distance} {
+          set best $other
+          set best_distance $gap
+        }
+      }
+      set pin [$inst findITerm CLK]
+      set net [[$best findITerm CLK] getNet]
+      if {[$pin getNet] ne "NULL"} {
+        lappend ::eco_nets [[$pin getNet] getName]
+        $pin disconnect
+      }
+      $pin connect $net
+      lappend ::eco_nets [$net getName]
     }
-    $pin connect $net
-    lappend ::eco_nets [$net getName]
   }
 }

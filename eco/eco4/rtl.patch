@@ -509,53 +509,103 @@
  
    // Widths
    localparam int LINE_ADDR_W    = 46;
+--- a/rtl/fab_xing.sv
++++ b/rtl/fab_xing.sv
+@@ -333,10 +333,26 @@
+     end
+   end
+ 
+-  assign {core_read_line_addr,
+-          core_read_line_id,
++  assign {core_read_line_id,
+           core_read_line_last,
+-          core_read_line_error} = read_entry[read_out_pointer];
++          core_read_line_error} = read_entry[read_out_pointer][READ_LINE_W-LINE_ADDR_W-1:0];
++
++  // The head's line address is also kept in a flop of its own, loaded as the
++  // pointers move, so that the read buffer's compare of it with every slot
++  // starts at a flop and not behind the entry select.
++  logic                   read_next_pointer;
++  logic [LINE_ADDR_W-1:0] read_head_addr;
++
++  assign read_next_pointer   = ~core_reset & (read_out_pointer ^ read_take);
++  assign core_read_line_addr = read_head_addr;
++
++  always_ff @(posedge clk_core) begin
++    if (read_capture & (read_in_pointer == read_next_pointer)) begin
++      read_head_addr <= fab_read_line_addr;
++    end else begin
++      read_head_addr <= read_entry[read_next_pointer][READ_LINE_W-1 -: LINE_ADDR_W];
++    end
++  end
+ 
+   // ==========================================================================
+   // Retires, core to fabric
 --- a/rtl/rd_buf.sv
 +++ b/rtl/rd_buf.sv
-@@ -49,6 +49,7 @@
+@@ -49,6 +49,8 @@
    localparam int LANDING_PTR_W   = 2;
    localparam int LANDING_COUNT_W = $clog2(LANDING_DEPTH + 1);
    localparam int HELD_W          = $clog2(H2D_DATA_CREDITS + 2);
-+  localparam int MATCH_W         = 16;
++  localparam int HELD_READS      = BLOCKED_READS;
++  localparam int PLACE_W         = $clog2(HELD_READS);
  
    // ==========================================================================
    // Free slots
-@@ -118,11 +119,13 @@
+@@ -118,19 +120,35 @@
    logic [CLASS_W-1:0] line_class;
    logic [CLASS_W-1:0] tail_class;
    logic               tail_known;
-+  logic               line_held;
- 
+-
++  logic               line_take;
++  logic               line_same;
++  logic               line_stale;
++  logic               held_room;
++  logic               held_issue_try;
++  logic               hold;
++  logic [PLACE_W-1:0] held_pick;
++  logic [LINE_ADDR_W-1:0] held_addr [HELD_READS];
++  logic [SLOT_W-1:0]      held_slot [HELD_READS];
++
++  // A line of a slot that still waits for its data is held in the read
++  // buffer, and goes to the tracker from there. A held read that is due
++  // takes the tracker's input before the crossing's line.
    assign line_class     = line_id[CLASS_W-1:0];
    assign tail_known     = (tail_class == line_class) | ~line_valid;
 -  assign read_req_valid = line_valid & fab_phase & free_slot_valid & tail_known & ~line_error & ~core_reset;
 -  assign line_ready     = fab_phase & free_slot_valid & tail_known & ((line_valid & line_error) | read_req_ready) & ~core_reset;
-+  assign read_req_valid = line_valid & fab_phase & free_slot_valid & tail_known & ~line_error & ~line_held & ~core_reset;
-+  assign line_ready     = fab_phase & free_slot_valid & tail_known
-+                        & ((line_valid & line_error) | (read_req_ready & ~line_held)) & ~core_reset;
++  assign line_take      = fab_phase & free_slot_valid & tail_known & ~line_stale & ~core_reset;
++  assign read_req_valid = held_issue_try | (line_valid & line_take & ~line_error & ~line_same);
++  assign line_ready     = line_take & ((line_valid & line_error)
++                                       | (line_same ? held_room : read_req_ready & ~held_issue_try));
    assign allocate       = line_valid & line_ready;
-   assign read_req_addr  = line_addr;
-   assign read_req_slot  = free_slot;
-@@ -131,6 +134,7 @@
+-  assign read_req_addr  = line_addr;
+-  assign read_req_slot  = free_slot;
++  assign hold           = allocate & ~line_error & line_same;
++  assign read_req_addr  = held_issue_try ? held_addr[held_pick] : line_addr;
++  assign read_req_slot  = held_issue_try ? held_slot[held_pick] : free_slot;
+ 
+   // ==========================================================================
    // Slot tables
    // ==========================================================================
    logic [ID_HIGH_W-1:0]  slot_id_high [SLOT_COUNT];
-+  logic [MATCH_W-1:0]    slot_line    [SLOT_COUNT];
++  logic [LINE_ADDR_W-1:0] slot_line   [SLOT_COUNT];
    logic                  slot_last    [SLOT_COUNT];
    logic                  slot_error   [SLOT_COUNT];
    logic [SLOT_W-1:0]     slot_next    [SLOT_COUNT];
-@@ -145,6 +149,7 @@
+@@ -145,6 +163,7 @@
      logic                 meta_clk;
      logic                 next_clk;
      logic [ID_HIGH_W-1:0] id_high;
-+    logic [MATCH_W-1:0]   line;
++    logic [LINE_ADDR_W-1:0] line;
      logic                 last;
      logic                 error;
      logic [SLOT_W-1:0]    next;
-@@ -159,11 +164,13 @@
+@@ -159,11 +178,13 @@
  
      always_ff @(posedge meta_clk) begin
        id_high <= line_id[AXI_ID_W-1:CLASS_W];
-+      line    <= line_addr[MATCH_W-1:0];
++      line    <= line_addr;
        last    <= line_last;
        error   <= line_error;
      end
@@ -565,32 +615,156 @@
      assign slot_last[slot]    = last;
      assign slot_error[slot]   = error;
  
-@@ -201,6 +208,31 @@
+@@ -201,6 +222,155 @@
    assign slot_waiting = ~slot_free & ~slot_filled;
  
    // ==========================================================================
-+  // Same-line hold
++  // Same-line order
 +  // ==========================================================================
-+  // The host may answer two RdCurr of one line in either order, so a line is
-+  // not taken while a slot still waiting for its data holds the same low 16
-+  // line address bits. Lines that differ only above those bits also wait.
++  // The host may answer two RdCurr of one line in either order, so a read
++  // goes to the tracker only once no earlier read of its line waits for its
++  // data. A later read is held in one of four places, and the read path
++  // stops only when a fifth comes. Reads of other lines pass it.
 +  //
-+  // The compare is registered in the cycle before the line can be taken.
-+  // Lines are taken, slots allocated and data filled only in fab_phase
-+  // cycles, so the crossing's line and every slot's address and waiting bit
-+  // are then as they were when the compare was made. A release in between
-+  // frees only a filled slot. A compare made in a fab_phase cycle, which
-+  // happens once as the phase aligns after a core reset, holds the line.
-+  logic [SLOT_COUNT-1:0] slot_same_line;
++  // The crossing's line is compared with the full line address of every
++  // waiting slot in the core cycle before the line can be taken, and the
++  // result is registered. Lines are taken, slots allocated and data filled
++  // only in fab_phase cycles, so nothing of the compare changes in between,
++  // and a release frees only a filled slot. A compare made in a fab_phase
++  // cycle, which happens once as the phase aligns after a core reset, holds
++  // the line.
++  //
++  // A held read waits for the slot of the read before it. That is the slot
++  // of its line already sent to the tracker, of which there is at most one,
++  // or the slot of the last older place of its line once that place sends
++  // its read. It is sent when that slot has its data and no older place
++  // holds its line, so reads of one line reach the tracker in AXI order.
++  logic [SLOT_COUNT-1:0]  slot_held;
++  logic [SLOT_COUNT-1:0]  slot_same_line;
++  logic [SLOT_COUNT-1:0]  slot_sent_match;
++  logic [SLOT_W-1:0]      line_wait_slot;
++  logic                   line_wait;
++  logic                   line_wait_filled;
++  logic [HELD_READS-1:0]  held_valid;
++  logic [HELD_READS-1:0]  held_before [HELD_READS];
++  logic [SLOT_W-1:0]      held_wait_slot [HELD_READS];
++  logic [HELD_READS-1:0]  held_waiting;
++  logic [HELD_READS-1:0]  held_same;
++  logic [HELD_READS-1:0]  held_ready;
++  logic [HELD_READS-1:0]  held_insert;
++  logic [HELD_READS-1:0]  held_leave;
++  logic                   held_issue;
++  logic                   leave_same;
 +
 +  always_comb begin
 +    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-+      slot_same_line[slot] = slot_line[slot] == line_addr[MATCH_W-1:0];
++      slot_same_line[slot] = slot_line[slot] == line_addr;
++    end
++  end
++
++  // The slots of the line already sent are registered as they stand and
++  // numbered in the cycle of their use, which only a held read takes.
++  always_ff @(posedge clk_core) begin
++    line_stale <= fab_phase;
++    if (~fab_phase) begin
++      line_same       <= |(slot_waiting & slot_same_line);
++      slot_sent_match <= slot_waiting & ~slot_held & slot_same_line;
++      for (int place = 0; place < HELD_READS; place++) begin
++        held_same[place] <= held_valid[place] & (held_addr[place] == line_addr);
++      end
++    end
++  end
++
++  // Slot of the line already sent, by bits, as at most one matches
++  always_comb begin
++    line_wait_slot = '0;
++    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
++      line_wait_slot = line_wait_slot | (SLOT_W'(slot) & {SLOT_W{slot_sent_match[slot]}});
++    end
++  end
++
++  assign line_wait        = |slot_sent_match;
++  assign line_wait_filled = fill & slot_sent_match[fill_slot];
++
++  // Held places
++  assign held_room  = ~&held_valid;
++  assign held_ready = held_valid & ~held_waiting;
++
++  always_comb begin
++    held_pick = '0;
++    for (int place = HELD_READS - 1; place >= 0; place--) begin
++      if (held_ready[place] & ~|held_before[place]) begin
++        held_pick = PLACE_W'(place);
++      end
++    end
++  end
++
++  assign held_issue_try = fab_phase & held_ready[held_pick] & ~|held_before[held_pick] & ~core_reset;
++  assign held_issue     = held_issue_try & read_req_ready;
++  assign held_leave     = HELD_READS'(held_issue) << held_pick;
++  assign leave_same     = |(held_leave & held_same);
++
++  always_comb begin
++    held_insert = '0;
++    for (int place = HELD_READS - 1; place >= 0; place--) begin
++      if (~held_valid[place]) begin
++        held_insert = HELD_READS'(1) << place;
++      end
++    end
++    held_insert = held_insert & {HELD_READS{hold}};
++  end
++
++  // A read that comes as an older place of its line leaves waits for the
++  // slot of that place.
++  always_ff @(posedge clk_core) begin
++    if (core_reset) begin
++      held_valid <= '0;
++      for (int place = 0; place < HELD_READS; place++) begin
++        held_before[place]  <= '0;
++        held_waiting[place] <= 1'b0;
++      end
++    end else begin
++      held_valid <= (held_valid | held_insert) & ~held_leave;
++      for (int place = 0; place < HELD_READS; place++) begin
++        if (held_insert[place]) begin
++          held_before[place]    <= held_same & held_valid & ~held_leave;
++          held_waiting[place]   <= leave_same | (line_wait & ~line_wait_filled);
++          held_wait_slot[place] <= leave_same ? held_slot[held_pick] : line_wait_slot;
++        end else begin
++          held_before[place] <= held_before[place] & ~held_leave;
++          if (|(held_leave & held_before[place])) begin
++            held_waiting[place]   <= 1'b1;
++            held_wait_slot[place] <= held_slot[held_pick];
++          end else if (fill & (fill_slot == held_wait_slot[place])) begin
++            held_waiting[place] <= 1'b0;
++          end
++        end
++      end
 +    end
 +  end
 +
 +  always_ff @(posedge clk_core) begin
-+    line_held <= fab_phase | (|(slot_waiting & slot_same_line));
++    for (int place = 0; place < HELD_READS; place++) begin
++      if (held_insert[place]) begin
++        held_addr[place] <= line_addr;
++        held_slot[place] <= free_slot;
++      end
++    end
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (core_reset) begin
++      slot_held <= '0;
++    end else begin
++      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
++        if (hold & (free_slot == SLOT_W'(slot))) begin
++          slot_held[slot] <= 1'b1;
++        end
++        if (held_issue & (held_slot[held_pick] == SLOT_W'(slot))) begin
++          slot_held[slot] <= 1'b0;
++        end
++      end
++    end
 +  end
 +
 +  // ==========================================================================
