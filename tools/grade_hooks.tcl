@@ -34,3 +34,10 @@ proc eco_buffer_options {} {
 proc eco_hold_options {} {
   return {-hold_missed_only -skip_cell_moves -skip_placing_again}
 }
+
+# Threshold swaps on ECO 4's routed block cost no area, so they may pay up
+# to 100% of area for 1% of the period. At 30% the SLVT step took back each
+# of its swaps.
+proc eco_swap_settings {} {
+  set_opt_config -area_per_period 100 -close_reachable 1
+}
