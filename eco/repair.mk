@@ -102,8 +102,8 @@ eco4-edits: $(ECO4_FLOW)/edits.tcl
 # Layout
 # ============================================================================
 # Edits, spares, registers, placement, global route and repair; detailed
-# route and fill; the final database with extracted parasitics. Each step
-# saves its database.
+# route and fill; threshold swaps; the final database with extracted
+# parasitics. Each step saves its database, or its swaps.
 .DELETE_ON_ERROR:
 
 ECO4_SCRIPTS    := $(FLOW_COMMON) $(ECO_HOOKS) eco/eco2/eco2.tcl eco/eco3/settings.tcl \
@@ -117,7 +117,11 @@ $(ECO4_FLOW)/11_edit.odb: eco/eco4/11_edit.tcl $(ECO4_SCRIPTS) $(ECO4_START) $(E
 $(ECO4_FLOW)/12_route.odb: eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/11_edit.odb
 	$(call eco4_step,12_route,$(ECO4_FLOW))
 
-$(ECO4_FLOW)/10_final.odb: eco/eco4/13_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/12_route.odb
+$(ECO4_FLOW)/13_swap_masters.tcl: eco/eco4/13_swap.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) $(ECO4_FLOW)/12_route.odb
+	$(call eco4_step,13_swap,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/10_final.odb: eco/eco4/13_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/12_route.odb \
+                           $(ECO4_FLOW)/13_swap_masters.tcl
 	$(call eco4_step,13_final,$(ECO4_FLOW))
 
 $(ECO4_FLOW)/final.def $(ECO4_FLOW)/final.v $(ECO4_FLOW)/final.spef: $(ECO4_FLOW)/10_final.odb

@@ -211,6 +211,9 @@ connect_tree_clocks [registers_by_name [dict keys [dict merge $eco_register_cloc
 # the edits are in.
 read_constraints
 
+# Release 1.3's tree as the edits leave it, compared before the stage saves
+set frozen_start [frozen_tree]
+
 # ============================================================================
 # Room for the edits
 # ============================================================================
@@ -261,8 +264,30 @@ foreach inst $eco_registers {
 }
 set gate_copies [split_gates $new_gates]
 set tree_clocked [dict merge $eco_register_clocks $clone_clocks $split_clocks]
+
+# Added sinks of the two trees go on subtrees of their own, and the rest
+# (pclk, and the registers clocked with their launch) on leaves as before.
+# The launch registers can be added ones, so they are clocked once the
+# subtrees stand: clocked before, line_same stayed on a leaf of the first
+# placement, 110 ps ahead of its launch.
+set subtree_clocked [dict create]
+set leaf_clocked    [dict create]
+dict for {name clock} $tree_clocked {
+  set launched 0
+  foreach {pattern launch} $launch_clocks {
+    if {[string match $pattern $name]} {
+      set launched 1
+    }
+  }
+  if {[lindex $clock 1] in {clk_core clk_fab} && !$launched} {
+    dict set subtree_clocked $name $clock
+  } else {
+    dict set leaf_clocked $name $clock
+  }
+}
 measure_leaves
-connect_tree_clocks [registers_by_name [dict keys $tree_clocked]] $tree_clocked
+connect_tree_clocks [registers_by_name [dict keys $leaf_clocked]] $leaf_clocked
+set subtree_cells [build_subtrees $subtree_clocked]
 clock_from_launch
 remove_idle_leaves
 set chain_splices [splice_chains $eco_registers]
@@ -445,13 +470,26 @@ foreach line [list \
     [format "%-30s %d" enable_joins     $enable_joins] \
     [format "%-30s %d" clock_gate_clones $gate_clones] \
     [format "%-30s %d" clock_gates_placed $gate_copies] \
+    [format "%-30s %d" subtree_cells    $subtree_cells] \
     [format "%-30s %d" changed_nets     [llength [changed_nets]]] \
     [format "%-30s %d" start_cells_moved $moved] \
     [format "%-30s %d" island_cells     [llength $island_cells]]] {
   puts $line
   puts $file $line
 }
+dict for {port figures} $subtree_figures {
+  lassign $figures cells sinks delays middle target
+  set line [format "%-30s %d cells, %d registers, %d delay buffers, median %.1f ps, target %.1f ps" \
+              subtree_$port $cells $sinks $delays $middle $target]
+  puts $line
+  puts $file $line
+}
 close $file
+
+set changes [tree_changes $frozen_start [frozen_tree]]
+if {[llength $changes] > 0} {
+  error "release 1.3's tree changed in the stage: [lrange $changes 0 4]"
+}
 
 save_stage 11_edit
 

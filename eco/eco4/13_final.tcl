@@ -10,6 +10,16 @@ set ::clock_tree_built 1
 open_stage 12_route $corners
 file delete $report_dir/13_final.txt
 
+# Threshold swaps of 13_swap, on the routed database with its patches
+proc swap_master {name master} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name to swap"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+source $build_dir/13_swap_masters.tcl
+
 # Written ahead of extraction, which drops the router's patches
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def

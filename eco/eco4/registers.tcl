@@ -563,26 +563,30 @@ proc clone_gates {registers} {
 # A clone's registers are spread by placement, and one gate cannot drive
 # their wires within the slew limit. Once placed, the registers of each new
 # gate are split in halves along the longer side until each group holds at
-# most leaf_group, and each group gets a copy of the gate at its centre,
-# clocked from the nearest leaf. Groups of 6 took more leaf buffers than
-# release 1.3 has leaves to copy, once each slot stored 46 line bits.
+# most leaf_group and spans at most leaf_span, and each group gets a copy of
+# the gate at its centre. Without the span limit, groups spread over up to
+# 196 um, and their latest registers came 40 ps after the added median.
 set leaf_group 16
+set leaf_span  20.0
 
-proc split_group {sinks {size ""}} {
+# A group wider than span (in um) is halved too, however few it holds.
+proc split_group {sinks {size ""} {span ""}} {
   if {$size eq ""} {
     set size $::leaf_group
   }
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1 0}]
   set ys [lmap sink $sinks {lindex $sink 1 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size
+      && ($span eq "" || [llength $sinks] == 1 || max($width, $height) <= [dbu $span])} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index [list 1 $axis] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                 [split_group [lrange $sorted $half end] $size]]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_group [lrange $sorted $half end] $size $span]]
 }
 
 proc split_gates {gates} {
@@ -595,7 +599,7 @@ proc split_gates {gates} {
         lappend sinks [list $iterm [inst_centre [$iterm getInst]]]
       }
     }
-    if {[llength $sinks] <= $::leaf_group} {
+    if {[llength [split_group $sinks $::leaf_group $::leaf_span]] == 1} {
       continue
     }
     set clocks [dict merge $::eco_register_clocks $::clone_clocks]
@@ -606,16 +610,23 @@ proc split_gates {gates} {
     if {[$gate getMaster] ne $master} {
       $gate swapMaster $master
     }
+    # The row gates of synthesis carry their RTL names, so their copies
+    # take _eco4 in theirs, as sign-off's check of the frozen tree expects
+    # of every added clock cell.
+    set stem [$gate getName]
+    if {![string match *_eco4* $stem]} {
+      append stem _eco4
+    }
     set index 0
-    foreach members [split_group $sinks] {
+    foreach members [split_group $sinks $::leaf_group $::leaf_span] {
       if {$index == 0} {
         set target $gate
       } else {
-        set target [odb::dbInst_create [block] $master "[$gate getName]_${index}"]
+        set target [odb::dbInst_create [block] $master "${stem}_${index}"]
         foreach pin {ENA SE} {
           [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set leaf [odb::dbNet_create [block] "[$gate getName]_${index}_gclk"]
+        set leaf [odb::dbNet_create [block] "${stem}_${index}_gclk"]
         $leaf setSigType CLOCK
         [$target findITerm GCLK] connect $leaf
         lappend ::eco_instances $target
@@ -802,11 +813,16 @@ proc join_enable_nets {} {
 # line_same takes the compare of the crossing's read line with the stored
 # line of all 256 slots in one core period. A leaf of its own clocked the
 # compare's register 139 ps before the crossing's read entries in a trial
-# (SS), which the compare could not make up. It is clocked from the leaf of
-# the nearest flop of the line's address.
+# (SS), which the compare could not make up. It is clocked from the net of
+# the nearest flop of the line's address, through a buffer of its own: in
+# the third layout the head address reached the 256 slots through nine
+# buffers and the compare missed by 19.5 ps at SS, while the paths from
+# line_same had 88 ps to spare. The buffer lends the compare about 20 ps.
 set launch_clocks {
   u_rd_buf.line_same*  u_fab_xing.read_head_addr*
 }
+set launch_delay_cell BUFx2_ASAP7_75t_SL
+set launch_count      0
 
 proc clock_from_launch {} {
   foreach {name pattern} $::launch_clocks {
@@ -839,8 +855,323 @@ proc clock_from_launch {} {
         lappend ::eco_nets [[$pin getNet] getName]
         $pin disconnect
       }
-      $pin connect $net
-      lappend ::eco_nets [$net getName]
+      set index  [incr ::launch_count]
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::launch_delay_cell] \
+                    "clkbuf_eco4_launch_$index"]
+      set delayed [odb::dbNet_create [block] "clknet_eco4_launch_$index"]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $buffer setLocation {*}$here
+      $buffer setPlacementStatus PLACED
+      lappend ::eco_instances $buffer
+      $pin connect $delayed
+      lappend ::eco_nets [$net getName] [$delayed getName]
     }
   }
+}
+
+# ============================================================================
+# Subtree of the added sinks
+# ============================================================================
+# The added gates and plain registers of each clock hang on one new net,
+# and the tree builder builds a subtree on that net alone. The subtree's
+# root buffer takes the clock from the port's net, beside the port's own
+# load, and that is the only load it adds to release 1.3's tree. The
+# subtree of clk_core's 12,600 added registers reaches its gates some 280
+# ps after its root at SS, so no net of release 1.3 below the port leaves
+# room for it. A tap on clknet_0_clk_core also made release 1.3's
+# registers 7 ps later. Delay buffers behind the root buffer then bring
+# the added registers' median up to release 1.3's.
+set subtree_root_cell  BUFx4_ASAP7_75t_SL
+set subtree_delay_cell BUFx4_ASAP7_75t_SL
+set subtree_delays     12
+
+# The builder's own root drives the long wire from the port to the sinks.
+# As a BUFx4 it put the added registers 21 ps later than as a BUFx16f. The
+# root buffer on the port's net stays small, because a BUFx16f there made
+# release 1.3's registers 5 ps later.
+set subtree_trunk_cell BUFx16f_ASAP7_75t_SL
+
+# Each delay buffer adds about 22 ps at SS, and the added median is left
+# to lead release 1.3's by up to subtree_lead, not to trail it, because
+# release 1.3's own latest registers come within 4 to 10 ps of the
+# insertion limit once the stage has routed its tree again.
+set subtree_lead       20.0
+
+# With the block's skew limit of 15 ps the builder padded the subtree to an
+# added median 16 ps past release 1.3's (387 ps at SS on placement
+# parasitics). At 45 ps the median came to 366 ps, and the subtree's own
+# skew stays far below the limit.
+set subtree_max_skew   45
+set subtree_figures    [dict create]
+
+# Cells and nets of release 1.3's tree: each cell's master, place and
+# clock pins' nets, and each net's pins on those cells
+proc frozen_tree {} {
+  lassign [clock_tree] cells nets
+  set record [dict create]
+  dict for {name inst} $cells {
+    if {![dict exists $::start_masters $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set record cell $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  dict for {name net} $nets {
+    if {![dict exists $::start_pins $name]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $::start_masters [$inst getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    dict set record net $name [lsort $pins]
+  }
+  return $record
+}
+
+# Differences between two records of frozen_tree, as readable lines
+proc tree_changes {before after} {
+  set changes {}
+  foreach kind {cell net} {
+    dict for {name value} [dict get $before $kind] {
+      if {![dict exists $after $kind $name]} {
+        lappend changes "$kind $name is gone"
+      } elseif {[dict get $after $kind $name] ne $value} {
+        lappend changes "$kind $name: $value -> [dict get $after $kind $name]"
+      }
+    }
+  }
+  return $changes
+}
+
+# Register clock pins behind a net, through buffers and clock gates
+proc sinks_behind {net} {
+  set pins {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]] || ![$master isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {![is_macro $inst]} {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# Late arrivals at SS of every eighth pin
+proc sample_arrivals {pins} {
+  set arrivals {}
+  set index 0
+  foreach pin $pins {
+    if {[incr index] % 8 == 0} {
+      lappend arrivals [late_arrival $pin]
+    }
+  }
+  return $arrivals
+}
+
+# Register clock pins of release 1.3 on a port. The timer gives names
+# without the database's escapes.
+proc frozen_registers {port} {
+  set pins {}
+  foreach pin [clock_sinks $port] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[dict exists $::start_masters $name] || [dict exists $::start_masters $escaped]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A delay buffer goes in between the root buffer and the net that it drove.
+proc add_root_delay {root suffix index} {
+  set output [[$root findITerm Y] getNet]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::subtree_delay_cell] \
+                "clkbuf_eco4_delay_${suffix}_$index"]
+  set net [odb::dbNet_create [block] "clknet_eco4_delay_${suffix}_$index"]
+  $net setSigType CLOCK
+  [$root findITerm Y] disconnect
+  [$root findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$root getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_instances $buffer
+  lappend ::eco_nets [$net getName]
+}
+
+proc build_subtree {port root} {
+  set suffix [regsub {^clk_} $port ""]
+  set net    [[$root findITerm Y] getNet]
+
+  # Release 1.3's tree is held while the builder runs, and every cell and
+  # net that it adds is named as an added one. The builder legalizes its
+  # cells by shifting those beside them, so held cells are locked too. The
+  # added gates are held as well: the builder sized them up to ICGx8DC, and
+  # those beside the write buffer's banks then found room only 35 um from
+  # their registers and their leaf, with 125 ps of slew at their clock pin.
+  set before [frozen_tree]
+  set held {}
+  foreach kind {cell net} {
+    foreach name [dict keys [dict get $before $kind]] {
+      set object [expr {$kind eq "cell" ? [[block] findInst $name] : [[block] findNet $name]}]
+      if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set gate [expr {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]}]
+    if {[$inst getPlacementStatus] eq "PLACED" && ([dict exists $::held_cells [$inst getName]] || $gate)} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set old_cells [dict create]
+  foreach inst [[block] getInsts] {
+    dict set old_cells [$inst getName] 1
+  }
+  set old_nets [dict create]
+  foreach other [[block] getNets] {
+    dict set old_nets [$other getName] 1
+  }
+
+  set block_skew $::clock_max_skew
+  set ::clock_max_skew $::subtree_max_skew
+  clock_tree_synthesis -clk_nets [$net getName] -root_buf $::subtree_trunk_cell -buf_list $::clock_buffers \
+    {*}[clock_tree_options]
+  set ::clock_max_skew $block_skew
+
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set added 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name]} {
+      continue
+    }
+    if {![string match clkbuf_eco4_* $name] && ![string match *_eco4* $name]} {
+      $inst rename "clkbuf_eco4_${suffix}_[incr ::leaf_count]"
+    }
+    lappend ::eco_instances $inst
+    dict set ::legalized [$inst getName] 1
+    incr added
+  }
+  foreach other [[block] getNets] {
+    set name [$other getName]
+    if {![dict exists $old_nets $name] && ![string match *_eco4* $name]} {
+      $other rename "clknet_eco4_${suffix}_[incr ::leaf_count]"
+    }
+  }
+  set changes [tree_changes $before [frozen_tree]]
+  if {[llength $changes] > 0} {
+    error "the tree builder changed release 1.3's tree: [lrange $changes 0 4]"
+  }
+
+  # Delay buffers go in one at a time while the added registers' median
+  # leads by more than subtree_lead.
+  set frozen_pins [frozen_registers $port]
+  set added_pins  [sinks_behind $net]
+  set delays 0
+  while 1 {
+    estimate_parasitics -placement
+    set target [median [sample_arrivals $frozen_pins]]
+    set middle [median [sample_arrivals $added_pins]]
+    puts [format "subtree %s: %d delay buffers, added median %.1f ps, release 1.3 median %.1f ps" \
+            $port $delays $middle $target]
+    if {$middle >= $target - $::subtree_lead || $delays >= $::subtree_delays} {
+      break
+    }
+    add_root_delay $root $suffix [incr delays]
+  }
+  dict set ::subtree_figures $port [list [expr {$added + $delays}] [llength $added_pins] $delays $middle $target]
+  return [expr {$added + $delays}]
+}
+
+# Each port's sinks move to its root net first, so that the leaves they
+# leave are gone before the tree is built.
+proc build_subtrees {clocked} {
+  set by_port [dict create]
+  foreach name [dict keys $clocked] {
+    lassign [dict get $clocked $name] kind port
+    dict lappend by_port $port [[lindex [registers_by_name [list $name]] 0] findITerm CLK]
+  }
+  set roots [dict create]
+  dict for {port sinks} $by_port {
+    set suffix [regsub {^clk_} $port ""]
+    set tap  [[[block] findBTerm $port] getNet]
+    set root [odb::dbInst_create [block] [[ord::get_db] findMaster $::subtree_root_cell] "clkbuf_eco4_root_$suffix"]
+    set net  [odb::dbNet_create [block] "clknet_eco4_root_$suffix"]
+    $net setSigType CLOCK
+    [$root findITerm A] connect $tap
+    [$root findITerm Y] connect $net
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend ::eco_nets [[$iterm getNet] getName]
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    foreach iterm [$tap getITerms] {
+      if {[$iterm getInst] ne $root} {
+        set load [$iterm getInst]
+      }
+    }
+    $root setLocation {*}[$load getLocation]
+    $root setPlacementStatus PLACED
+    lappend ::eco_instances $root
+    lappend ::eco_nets [$tap getName] [$net getName]
+    dict set roots $port $root
+  }
+  remove_idle_leaves
+  legalize_changed
+
+  set added 0
+  dict for {port root} $roots {
+    incr added [build_subtree $port $root]
+  }
+  return $added
 }
