@@ -814,15 +814,12 @@ proc join_enable_nets {} {
 # line of all 256 slots in one core period. A leaf of its own clocked the
 # compare's register 139 ps before the crossing's read entries in a trial
 # (SS), which the compare could not make up. It is clocked from the net of
-# the nearest flop of the line's address, through a buffer of its own: in
-# the third layout the head address reached the 256 slots through nine
-# buffers and the compare missed by 19.5 ps at SS, while the paths from
-# line_same had 88 ps to spare. The buffer lends the compare about 20 ps.
+# the nearest flop of the line's address. A buffer of its own on that net
+# lent the compare about 20 ps, but took the clock's insertion delay to
+# 360.9 ps at SS, over its limit of 350 ps.
 set launch_clocks {
   u_rd_buf.line_same*  u_fab_xing.read_head_addr*
 }
-set launch_delay_cell BUFx2_ASAP7_75t_SL
-set launch_count      0
 
 proc clock_from_launch {} {
   foreach {name pattern} $::launch_clocks {
@@ -855,18 +852,8 @@ proc clock_from_launch {} {
         lappend ::eco_nets [[$pin getNet] getName]
         $pin disconnect
       }
-      set index  [incr ::launch_count]
-      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::launch_delay_cell] \
-                    "clkbuf_eco4_launch_$index"]
-      set delayed [odb::dbNet_create [block] "clknet_eco4_launch_$index"]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $delayed
-      $buffer setLocation {*}$here
-      $buffer setPlacementStatus PLACED
-      lappend ::eco_instances $buffer
-      $pin connect $delayed
-      lappend ::eco_nets [$net getName] [$delayed getName]
+      $pin connect $net
+      lappend ::eco_nets [$net getName]
     }
   }
 }
