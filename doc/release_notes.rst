@@ -7,34 +7,29 @@ Release 1.4, the repairs
 
 Release 1.4 is release 1.3 with ECO 4, six repairs of the RTL made as one
 functional ECO on the routed database of release 1.3: reads of one line
-reach the host one at a time, woken blocked reads leave oldest first, the
-byte-enable store holds 68 lines, the walk takes the page as it stands at
-the ``WALK_CMD`` write, a start or a DONE clear written before an APB
-reset takes effect, and ``STATUS`` shows BUSY fall and DONE rise in one
-``pclk`` cycle. The interface specification gives the rules, and its
-opening paragraphs say how releases 1.0 to 1.3 differ. Release 1.4 has the
-ports, pins, pin order and outline of release 1.0 and keeps the clock tree
-of release 1.3's registers. It adds the patches and scripts in
-``eco/eco4/``, the constraints ``constraints/func_eco4.sdc`` and
-``constraints/shift_eco4.sdc``, the sign-off configuration
-``signoff/sivash_dcb_eco4.toml`` and its functional timing models in
-``views/eco4/``.
+reach the host one at a time, while a later read of a line that an earlier
+read still waits for is held in the read buffer and reads of other lines
+pass it; woken blocked reads leave oldest first; the byte-enable store
+holds 68 lines; the walk takes the page as it stands at the ``WALK_CMD``
+write; a start or a DONE clear written before an APB reset takes effect;
+and ``STATUS`` shows BUSY fall and DONE rise in one ``pclk`` cycle. The
+interface specification gives the rules, and its opening paragraphs say
+how releases 1.0 to 1.3 differ. Release 1.4 has the ports, pins, pin order
+and outline of release 1.0 and keeps the clock tree of release 1.3's
+registers, beside a subtree of its own for the registers that it adds. It
+adds the patches and scripts in ``eco/eco4/``, the constraints
+``constraints/func_eco4.sdc`` and ``constraints/shift_eco4.sdc``, the
+sign-off configuration ``signoff/sivash_dcb_eco4.toml`` and its functional
+timing models in ``views/eco4/``.
 
-Release 1.4 is not released. It was laid out twice. The whole sign-off
-run with ``--record`` on the first layout ended in SIGNOFF FAIL on setup
-and hold, a port buffer check, parasitics, power and drop. The second
-layout (commit f588cf8) lays out every net again on full global routes,
-with the added registers under the database's names and new port loads
-behind the input buffers, and its whole run with ``--record`` ended in
-SIGNOFF PASS with nothing of release 1.4 on the pending list: setup
-+28.1 ps at SS, hold +7.4 ps at FF, drop 2.44% on VDD and 1.59% on VSS,
-and 86.1 mW on the workload at SS. Its own clock-tree and clock-slew
-checks fail. A release run of commit 31b9a50 rebuilt every layout byte
-for byte and passed each check that ended, and was stopped in its last
-timing audit, before its verdict, so release 1.4 has no release run. The
-figures are those of the README and of the run records "ECO 4, the
-repairs, 2026-12-26" and "Release run of 1.4, not ended, 2026-12-26" in
-``runs/``.
+Release 1.4 is not released. Its third layout (commit 5bcde04) meets the
+clock-tree targets, and its whole sign-off run with ``--record`` ended in
+SIGNOFF FAIL on slack (setup -22.3 ps at SS, hold -7.1 ps at FF) and
+electrical (8 scan-enable pins at 344 ps against 320 ps), with 28 checks
+passed. Its items that are not met stand in
+``signoff/pending`` with their figures. The figures are those of the
+README and of the run record "ECO 4, held reads and third layout,
+2026-12-27" in ``runs/``, which also names the earlier layouts and runs.
 
 Release 1.3, spare cells
 ========================

@@ -45,3 +45,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,20:31,1d17cd3,release 1.4 (ECO 4) --record,signoff (FAIL),-15.5,,-16.1,,0,141540,22882.9,,2026-12-26_eco4.rst,"make signoff-eco4-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4; signoff/sivash_dcb_eco4.toml: SIGNOFF FAIL, 25 passed; failed slack, electrical, parasitics, power, ir (power and ir did not run: added register names with plain brackets), each added to signoff/pending after the run; frozen 40264 added, 9059 removed, 11960 resized, 64532 moved; 613 spares used; own checks 6 of 8 passed (clock-tree, clock-slew failed); 77 min"
 2026-12-26,23:17,b78f09f,release 1.4 (ECO 4) second layout --record,signoff (PASS),28.1,0.0,7.4,,0,143519,23040.8,,2026-12-26_eco4.rst,"make -k signoff-1.4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 on the layout of f588cf8, with the five ECO 4 rows off signoff/pending; signoff/sivash_dcb_eco4.toml: SIGNOFF PASS, 30 passed; frozen 42023 added, 8839 removed, 10485 resized, 64799 moved, 0 changes to ports, pins, pin order, outline and clock tree; 86.1 mW, drop 2.44% VDD and 1.59% VSS; mutants 28 of 30 and 19 of 20; own checks 6 of 8 passed (clock-tree, clock-slew failed); 73 min"
 2026-12-26,23:39,31b9a50,release run of 1.4 (clean clone; not ended),signoff (stopped),,,,,,,,,2026-12-26_release_1.4.rst,"make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3 in a clean clone beside the checkout with an empty build folder; every check that ended passed (the last, mutants, at 5401 s); stopped in the shift-mode timing audit at SS before its verdict; layouts of 1.0 and ECO 1 to ECO 4 equal the checkout's byte for byte; own checks 6 of 8 passed (clock-tree, clock-slew failed)"
+2026-12-27,08:17,9a34e71,release 1.4 (ECO 4) third layout --record,signoff (FAIL),-22.3,-45.3,-7.1,,0,180128,29331.5,77.4,2026-12-27_eco4_third.rst,"make -k signoff-eco4-run ECO4_BUILD=build/eco4n SIGNOFF_FLAGS=--record SIGNOFF_JOBS=4 on the layout of 5bcde04 with the timing models of 9a34e71; signoff/sivash_dcb_eco4.toml: SIGNOFF FAIL, 28 passed; failed slack (setup -22.3 ps SS into u_rd_buf.line_same, hold -7.1 ps FF on 3 scan hops) and electrical (8 SE pins at 344 ps against 320 ps); frozen 79271 added, 9478 removed, 10017 resized, 64389 moved, 0 changes to ports, pins, pin order, outline and clock tree; 94.0 mW, drop 2.44% VDD and 1.59% VSS; mutants 28 of 30 and 20 of 20; own checks 6 of 8 passed (clock-slew, spare-coverage failed; clock-tree passed); 84 min"
