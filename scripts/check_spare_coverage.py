@@ -16,7 +16,9 @@ spare_K_tie drives and which holds nothing else. No output of a spare may be
 on a net, and the block holds the figures' spares by master. With
 --allow-used, a spare whose output is on a net is taken as used by a later
 ECO: none of its pins may then be on the tie net, and every input must be
-on a net. Exits 1 on a miss and 2 when the check cannot run.
+on a net. A used spare may also have changed threshold (_R, _L or _SL of the
+same cell, which share a footprint), and it then counts as the figures'
+master. Exits 1 on a miss and 2 when the check cannot run.
 """
 
 import argparse
@@ -34,6 +36,7 @@ UNCOVERED    = ("FILLER", "DECAP", "TAPCELL")
 PLACEMENTS   = {"PLACED", "FIXED", "COVER"}
 TURNED       = {"E", "W", "FE", "FW"}
 CONNECTION   = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+THRESHOLD    = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 LISTED_LINES = 12
 
 
@@ -386,20 +389,49 @@ def output_faults(clusters, components, nets, cells, used=frozenset()):
     return sorted(faults)
 
 
-def count_faults(clusters, components, figures):
+def figures_master(master, count, cells):
+    """Master of the figures that is the same cell as MASTER at another
+    threshold, with the same size and pins, or None."""
+    if master in count or not THRESHOLD.search(master):
+        return None
+    base = THRESHOLD.sub("", master)
+    twins = [other for other in count if THRESHOLD.sub("", other) == base and other in cells]
+    if len(twins) != 1:
+        return None
+    other = twins[0]
+    if any(cells[other][key] != cells[master][key] for key in ("size", "inputs", "outputs")):
+        return None
+    return other
+
+
+def count_faults(clusters, components, figures, cells, used=frozenset()):
+    """Count faults, the spares by master and the used spares of another
+    threshold than the figures give."""
     count = figures["count"]
     faults = []
     if len(clusters) != figures["clusters"]:
         faults.append(f"{len(clusters)} clusters, the figures give {figures['clusters']}")
     found = Counter(components[name].master for names in clusters.values() for name in names)
-    for master in sorted(set(found) | set(count)):
-        if found[master] != count.get(master, 0):
-            faults.append(f"{master}: {found[master]} spares, the figures give {count.get(master, 0)}")
+
+    # Used spares by the figures' threshold
+    counted = Counter()
+    swapped = 0
+    for names in clusters.values():
+        for name in names:
+            master = components[name].master
+            other = figures_master(master, count, cells) if name in used else None
+            if other:
+                swapped += 1
+            counted[other or master] += 1
+
+    for master in sorted(set(counted) | set(count)):
+        if counted[master] != count.get(master, 0):
+            faults.append(f"{master}: {counted[master]} spares, the figures give {count.get(master, 0)}")
     for index, names in sorted(clusters.items()):
         ties = [name for name in names if components[name].master.startswith("TIELO")]
         if len(ties) != 1:
             faults.append(f"cluster {index} holds {len(ties)} tie cells")
-    return faults, found
+    return faults, found, swapped
 
 
 def print_clause(lines, summary):
@@ -448,7 +480,7 @@ def main():
     untied = tie_faults(clusters, components, nets, cells, used)
     untied += used_faults(used, clusters, components, nets, cells)
     connected = output_faults(clusters, components, nets, cells, used)
-    differs, found = count_faults(clusters, components, figures)
+    differs, found, swapped = count_faults(clusters, components, figures, cells, used)
 
     spare_count = sum(found.values())
     print(f"FIGURE spare_clusters {len(clusters)}")
@@ -457,6 +489,7 @@ def main():
         print(f"FIGURE spare_cells_{master} {count}")
     if options.allow_used:
         print(f"FIGURE spare_cells_used {len(used)}")
+        print(f"FIGURE spare_cells_used_threshold_swapped {swapped}")
     print(f"FIGURE spare_covered_cells {len(standard)}")
     print(f"FIGURE spare_worst_distance_um {worst:.2f}")
     print(f"FIGURE spare_worst_cell {worst_cell}")

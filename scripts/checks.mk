@@ -67,7 +67,8 @@ endef
 # ============================================================================
 # Checks
 # ============================================================================
-.PHONY: own-checks own-checks-cases own-checks-spare-cases $(addprefix check-,$(OWN_CHECKS) spare-coverage)
+.PHONY: own-checks own-checks-cases own-checks-spare-cases own-checks-used-spare-cases \
+        $(addprefix check-,$(OWN_CHECKS) spare-coverage)
 
 check-scan-shift:
 	python3 -B scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --lef $(CHECK_LEFS) \
@@ -210,6 +211,24 @@ own-checks-spare-cases:
 	fi
 	$(call expect_failure,scan-shift,own_spare_chain_cut,$$(sed -n 's/^# expect: //p' $(CHAIN_CUT)), \
 	  FINAL_NETLIST=$(OWN_CASES_DIR)/own_spare_chain_cut.input/final.v OWN_CHECKS_EXTRA=spare-coverage)
+
+# Spare-cell cases of a layout whose ECO took spares, run with SPARES_USED=1.
+# A used spare may have changed threshold, so the final DEF itself must first
+# pass the count clause.
+USED_COUNT_LOG = $(OWN_CASES_DIR)/own_spare_used_count.log
+
+own-checks-used-spare-cases:
+	test -n "$(SPARES_USED)" || { echo "$@ needs SPARES_USED=1"; exit 1; }
+	mkdir -p $(OWN_CASES_DIR)
+	$(MAKE) --no-print-directory check-spare-coverage OWN_CHECKS_EXTRA=spare-coverage > $(USED_COUNT_LOG) 2>&1; \
+	if grep -q "^count differs" $(USED_COUNT_LOG) \
+	    || ! grep -q "^FIGURE spare_cells_used_threshold_swapped" $(USED_COUNT_LOG); then \
+	  echo "own_spare_used_count: the final DEF fails the count clause"; tail -n 12 $(USED_COUNT_LOG); exit 1; \
+	fi; \
+	echo "own_spare_used_count: $$(grep "^FIGURE spare_cells_used_threshold_swapped" $(USED_COUNT_LOG))"; \
+	grep "^VERDICT" $(USED_COUNT_LOG)
+	$(call spare_case,unused-threshold,def,spare-coverage,count differs)
+	$(call spare_case,used-drive,def,spare-coverage,count differs)
 
 # ============================================================================
 # Analysis

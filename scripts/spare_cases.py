@@ -15,6 +15,11 @@ CASE is one of:
   output-net  a spare output joins a live net (DEF)
   count       a spare's master is swapped for another function's with the
               same pins (DEF)
+  unused-threshold
+              an unused spare's master is swapped for another threshold of
+              the same cell (DEF, with --allow-used)
+  used-drive  a used spare's master is swapped for another drive of the
+              same function and threshold (DEF, with --allow-used)
   flop-input  a spare flop's D input moves onto a functional flop's output
               (netlist)
 Prints what it changed and exits 1 if the case cannot be made.
@@ -26,9 +31,9 @@ import re
 import sys
 from collections import defaultdict
 
-from check_spare_coverage import (SPARE_PREFIX, CentreGrid, cell_centre, cluster_centres, covered_cells,
-                                  read_components, read_figures, read_lef, read_nets, read_units,
-                                  spare_clusters)
+from check_spare_coverage import (SPARE_PREFIX, THRESHOLD, CentreGrid, cell_centre, cluster_centres,
+                                  covered_cells, read_components, read_figures, read_lef, read_nets,
+                                  read_units, spare_clusters, used_spares)
 from gate_netlist import InputError, read_text
 
 
@@ -66,6 +71,16 @@ def add_connection(text, net, instance, pin):
     start, _ = net_statement(text, net)
     name_end = text.index(net, start) + len(net)
     return text[:name_end] + f" ( {instance} {pin} )" + text[name_end:]
+
+
+def swap_master(text, name, master, other):
+    pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+){re.escape(master)}\b", re.M)
+    start, end = section_span(text, "COMPONENTS")
+    match = pattern.search(text, start, end)
+    if not match:
+        raise CaseError(f"no component line of {name}")
+    print(f"{name} swapped from {master} to {other}")
+    return text[:match.start()] + match.group(1) + other + text[match.end():]
 
 
 def live_net(nets, components, cells):
@@ -197,14 +212,56 @@ def case_count(text, path, cells, figures):
             other = next((candidate for candidate in masters if candidate != master
                           and (cells[candidate]["inputs"], cells[candidate]["outputs"]) == pins), None)
             if other:
-                pattern = re.compile(rf"^(\s*-\s+{re.escape(name)}\s+){re.escape(master)}\b", re.M)
-                start, end = section_span(text, "COMPONENTS")
-                match = pattern.search(text, start, end)
-                if not match:
-                    raise CaseError(f"no component line of {name}")
-                print(f"{name} swapped from {master} to {other}")
-                return text[:match.start()] + match.group(1) + other + text[match.end():]
+                return swap_master(text, name, master, other)
     raise CaseError("no two spare masters share their pins")
+
+
+def spares_by_use(text, path, cells):
+    """Unused and used spares in name order, tie cells left out"""
+    components = read_components(text, path)
+    nets = read_nets(text, path)
+    clusters = spare_clusters(components, path)
+    used = used_spares(clusters, components, nets, cells)
+    ties = {f"{SPARE_PREFIX}{index}_tie" for index in clusters}
+    spares = sorted({name for names in clusters.values() for name in names} - ties)
+    return components, [name for name in spares if name not in used], [name for name in spares if name in used]
+
+
+def case_unused_threshold(text, path, cells, figures):
+    components, unused, _ = spares_by_use(text, path, cells)
+    for name in unused:
+        master = components[name].master
+        match = THRESHOLD.search(master)
+        if not match:
+            continue
+        others = [THRESHOLD.sub(f"_ASAP7_75t_{flavour}", master) for flavour in ("L", "SL", "R")
+                  if flavour != match.group(1)]
+        other = next((candidate for candidate in others if candidate in cells), None)
+        if other:
+            return swap_master(text, name, master, other)
+    raise CaseError("no unused spare has another threshold in the LEF")
+
+
+def case_used_drive(text, path, cells, figures):
+    components, _, used = spares_by_use(text, path, cells)
+
+    # Spares of another threshold than the figures' go first, because only
+    # they are counted through the figures' master of the same cell.
+    for name in sorted(used, key=lambda name: components[name].master in figures["count"]):
+        master = components[name].master
+        match = THRESHOLD.search(master)
+        function = THRESHOLD.sub("", master).rpartition("x")[0]
+        if not match or not function:
+            continue
+        pins = (cells[master]["inputs"], cells[master]["outputs"])
+        others = [candidate for candidate in cells if candidate != master and candidate.endswith(match.group(0))
+                  and THRESHOLD.sub("", candidate).rpartition("x")[0] == function
+                  and (cells[candidate]["inputs"], cells[candidate]["outputs"]) == pins]
+        if others:
+            width = cells[master]["size"][0]
+            other = min(others, key=lambda candidate: (abs(cells[candidate]["size"][0] - width), candidate))
+            return swap_master(text, name, master, other)
+    raise CaseError("no used spare has another drive in the LEF")
 
 
 def case_flop_input(text, path, cells, figures):
@@ -223,7 +280,8 @@ def case_flop_input(text, path, cells, figures):
 
 
 CASES = {"gap": case_gap, "input-live": case_input_live, "output-net": case_output_net,
-         "count": case_count, "flop-input": case_flop_input}
+         "count": case_count, "flop-input": case_flop_input,
+         "unused-threshold": case_unused_threshold, "used-drive": case_used_drive}
 
 
 # ============================================================================
