@@ -102,8 +102,9 @@ eco4-edits: $(ECO4_FLOW)/edits.tcl
 # Layout
 # ============================================================================
 # Edits, spares, registers, placement, global route and repair; detailed
-# route and fill; threshold swaps; the final database with extracted
-# parasitics. Each step saves its database, or its swaps.
+# route and fill; threshold swaps; repair on the extracted parasitics and
+# its detailed route; the final database with extracted parasitics. Each
+# step saves its database, or its swaps.
 .DELETE_ON_ERROR:
 
 ECO4_SCRIPTS    := $(FLOW_COMMON) $(ECO_HOOKS) eco/eco2/eco2.tcl eco/eco3/settings.tcl \
@@ -120,9 +121,15 @@ $(ECO4_FLOW)/12_route.odb: eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/11
 $(ECO4_FLOW)/13_swap_masters.tcl: eco/eco4/13_swap.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) $(ECO4_FLOW)/12_route.odb
 	$(call eco4_step,13_swap,$(ECO4_FLOW))
 
-$(ECO4_FLOW)/10_final.odb: eco/eco4/13_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/12_route.odb \
-                           $(ECO4_FLOW)/13_swap_masters.tcl
-	$(call eco4_step,13_final,$(ECO4_FLOW))
+$(ECO4_FLOW)/14_repair.odb: eco/eco4/14_repair.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) $(ECO4_FLOW)/12_route.odb \
+                            $(ECO4_FLOW)/13_swap_masters.tcl
+	$(call eco4_step,14_repair,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/15_route.odb: eco/eco4/15_route.tcl eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/14_repair.odb
+	$(call eco4_step,15_route,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/10_final.odb: eco/eco4/16_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/15_route.odb
+	$(call eco4_step,16_final,$(ECO4_FLOW))
 
 $(ECO4_FLOW)/final.def $(ECO4_FLOW)/final.v $(ECO4_FLOW)/final.spef: $(ECO4_FLOW)/10_final.odb
 
@@ -188,6 +195,12 @@ eco4-own-checks: $(ECO4_LAYOUT) $(ECO4_BUILD)/design.json
 
 eco4-report-clock-slew: $(ECO4_LAYOUT)
 	$(ECO4_INNER) report-clock-slew OWN_CHECKS_DIR=$(ECO4_BUILD)/own-checks CHECK_SDC_FUNC=$(ECO4_SDC)
+
+# Bad spare inputs of the repaired layout, whose used spares may have
+# changed threshold
+.PHONY: eco4-own-checks-spare-cases
+eco4-own-checks-spare-cases: $(ECO4_FLOW)/final.def
+	$(ECO4_INNER) own-checks-used-spare-cases $(ECO4_CHECKS)
 
 # ============================================================================
 # Sign-off of release 1.4

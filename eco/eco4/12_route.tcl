@@ -4,30 +4,36 @@
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 
+# The repair stage's routing sources this script with its own stage names.
+if {![info exists route_from]} {
+  set route_from 11_edit
+  set route_to   12_route
+}
+
 set ::clock_tree_built 1
-open_stage 11_edit $corners
+open_stage $route_from $corners
 
 # ============================================================================
 # Detailed route
 # ============================================================================
 # The edit stage took every signal wire off, so every net is routed here.
-# A second call goes on from the wires of the first where that one stopped
+# After the repair stage only the nets without wires are. A second call goes on from the wires of the first where that one stopped
 # with violations left.
 set_routing_layers -signal $signal_layers
-detailed_route -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+detailed_route -output_drc $report_dir/${route_to}_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 
 proc router_violations {} {
-  if {![file exists $::report_dir/12_route_drc.rpt]} {
+  if {![file exists $::report_dir/${::route_to}_drc.rpt]} {
     return 0
   }
-  set file [open $::report_dir/12_route_drc.rpt]
+  set file [open $::report_dir/${::route_to}_drc.rpt]
   set count [regexp -all -line {bbox = \(} [read $file]]
   close $file
   return $count
 }
 
 if {[router_violations] > 0} {
-  detailed_route -output_drc $report_dir/12_route_drc.rpt -droute_end_iter $route_end_iter -verbose 1
+  detailed_route -output_drc $report_dir/${route_to}_drc.rpt -droute_end_iter $route_end_iter -verbose 1
 }
 
 # ============================================================================
@@ -40,7 +46,7 @@ filler_placement $fill_cells
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
-check_placement -report_file_name $report_dir/12_route_fill.rpt
+check_placement -report_file_name $report_dir/${route_to}_fill.rpt
 
 # ============================================================================
 # Checks
@@ -59,8 +65,8 @@ foreach net [[block] getNets] {
   }
 }
 
-stage_report 12_route
-set file [open $report_dir/12_route.txt a]
+stage_report $route_to
+set file [open $report_dir/$route_to.txt a]
 foreach line [list \
     [format "%-30s %d" router_violations $drc_count] \
     [format "%-30s %d" unrouted_nets     [llength $open_nets]]] {
@@ -69,11 +75,11 @@ foreach line [list \
 }
 close $file
 
-save_stage 12_route
+save_stage $route_to
 
 if {[llength $open_nets] > 0} {
   error "nets without wires: [lrange $open_nets 0 9]"
 }
 if {$drc_count > 0} {
-  error "$drc_count router violations left, listed in 12_route_drc.rpt"
+  error "$drc_count router violations left, listed in ${route_to}_drc.rpt"
 }

@@ -15,7 +15,7 @@ file delete $report_dir/13_swap.txt
 # moves no cell and changes no wire, and the routed wires' parasitics hold
 # for the swapped block but for pin loads. Extraction drops the router's
 # patches from the database, so this stage writes its swaps as a script,
-# and the final stage applies them to the routed database.
+# and the repair stage applies them to the routed database.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/13_swap.spef
 read_constraints
