@@ -232,22 +232,186 @@ of lines and 99.6% of branches covered, 119,800 synthesized cells, 29,332
 ports, pins, pin order, outline and clock tree. The shift mode's timing
 audit at SS alone took about an hour.
 
-5 Not done or not checked
+5 Repair after routing
+======================
+
+A stage ``14_repair`` (commit cbd7f7f) now follows ``13_swap``. It opens
+the routed database, applies the swaps and times the block on the
+parasitics that ``13_swap`` extracted. A threshold swap keeps every
+footprint and wire, so those parasitics still price the swapped cells.
+``15_route`` then routes the nets that lost their wires (400, with 0
+router violations), and ``16_final`` extracts the block. The three stages
+take about 8 minutes together, against some 40 for the edit stage, and a
+second build of them gave a byte-equal DEF.
+
+The stage does four things, in this order:
+
+- it moves 21 of the 46 head-address registers of the crossing to other
+  added clock leaves within 16 µm. Each register is timed with its clock
+  pin on every candidate leaf, and keeps the leaf that leaves the most of
+  its onward setup slack and of its input slack less 10 ps. A leaf takes no
+  register where another of its registers would drop under 12 ps or a pin
+  would pass 57 ps of slew;
+- it mends slew with the scan enable free (64 nets, 65 buffers, 11 cells
+  resized), which clears the scan-enable pins;
+- it swaps every R or L cell on a setup path under 8 ps at SS to SL, in
+  four rounds (497 swaps, 79 of them on used spares);
+- it repairs hold to 6 ps at FF (131 buffers), then legalizes the new and
+  resized cells with the start cells locked.
+
+Trials that did not land, each a full run of the three stages:
+
+.. table:: Trials of the repair after routing
+
+   ====================================================  ==================  ===============
+   Rule                                                  Setup SS, hold FF   Clock-pin slew
+                                                         (final stage)       (SS)
+   ====================================================  ==================  ===============
+   slew and hold repair only                             -20.1 ps, +6.1 ps   66.2 ps
+   same, with the repair's own sizing at the price of    -20.1 ps, +6.1 ps   66.2 ps
+   30% or 100% of area for 1% of the period (no cell
+   sized)
+   same, the slowest buffer or inverter of each late     -31.5 ps, +5.9 ps   66.2 ps
+   path sized a step up, in rounds (67 cells)
+   slew and hold repair, every head register to the      -36.8 ps, +4.5 ps   68.3 ps
+   earliest added leaf within 40 µm by the leaves'
+   arrivals
+   same, each head register timed on each leaf within    -16.9 ps, +4.2 ps   66.8 ps
+   16 µm, no guard for the leaf's other registers or
+   its slew
+   same, with both guards                                -14.1 ps, +5.0 ps   66.2 ps
+   same, with SL swaps under 14 ps                       -15.7 ps, +5.0 ps   66.1 ps
+   same, and ``line_same`` moved to the added leaf       -15.7 ps, +5.0 ps   66.1 ps
+   within 30 µm that left it the most setup slack
+   landed: guarded head moves, slew repair, SL swaps     -13.6 ps, +4.9 ps   66.6 ps
+   under 8 ps, hold repair
+   landed, then buffers and inverters over 40 ps on the  -15.6 ps, +4.9 ps   66.2 ps
+   paths into ``line_same`` sized two steps up, in
+   rounds (417 cells; ``line_same`` went from -15.5 to
+   +3.0 ps in the stage's own timing)
+   ====================================================  ==================  ===============
+
+Sizing did not close the compares into ``line_same``. The last trial
+above met them in the stage's own timing, and lost the gain once the 417
+larger cells were legalized (1,448 µm of displacement in all) and their
+nets routed again. In a timing session
+of its own on the same parasitics (a probe script that is not kept in the
+tree), the 3,710 buffers and inverters behind the
+head registers were sized one, two and three steps up at once; the worst
+slack went from -19.5 to -34.5, -16.9 and -13.5 ps. The 46 registers
+launch near-equal paths through eight levels of buffers and a 46-bit
+compare with an OR over the 256 slots, so each size step on one path
+leaves the next path near the same slack.
+
+The clock-slew miss now has a cause. The worst net, ``clknet_0__031462_``
+(release 1.3's level-0 net behind the CAM entry 50 clock gate), keeps its
+32 µm of wire, but its wire capacitance on the flow's extraction rose from
+21.5 fF in release 1.3 to 26.2 fF, beside the re-placed gates and the added
+nets routed next to it. That puts 66.1 ps at its leaf buffers' inputs,
+against 56.4 ps in release 1.3.
+
+.. table:: Stage figures after the repair
+
+   ==================================  ====================  ====================
+   Figure                              Third layout          After the repair
+   ==================================  ====================  ====================
+   placed cells (flow)                 180,128               180,324
+   standard-cell area (flow)           29,331.5 µm²          29,344.5 µm²
+   setup at SS, flow's parasitics      -19.5 ps              -13.6 ps
+   hold at FF, flow's parasitics       -6.1 ps               +4.9 ps
+   pins over a Liberty or clock limit  37                    22, all clock pins
+   worst clock-pin slew at SS          66.2 ps               66.6 ps
+   ==================================  ====================  ====================
+
+``make eco4-own-checks`` on the repaired layout passes seven of eight:
+clock tree (``clk_core`` insertion 339.7 ps, skew 53.9 ps at SS, since the
+moved head registers are clocked from 285.8 ps), hold area (8.03%), SLVT
+share (12.00%), start utilization, scan shift (20 chains of 147 to 3,493
+flops), reset unknowns and spare coverage, which now takes a used spare of
+another threshold as its figures' master (commit 6270049, 79 such spares).
+The clock-slew check fails on 21 pins of ``clk_core`` over 60 ps at SS, the
+worst 66.5 ps, and one of ``clk_fab`` at 60.2 ps.
+
+6 Sign-off run of the repaired layout
+=====================================
+
+``make -k signoff-eco4-run ECO4_BUILD=build/eco4n
+ECO4_SIGNOFF_OUT=build/signoff-eco4n SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=3`` ran the whole sign-off on the repaired layout of commit
+cbd7f7f, with the timing models of f53b47e and the pending rows of
+0b627f4, from 10:45 to 13:55. The lines below are its verdicts as
+printed.
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design, grid, placement, frozen,
+         crossings, lvs, coverage, rtl, equiv, power, electrical,
+         parasitics, corners, macros, ir, bench, routing, drc, mutants
+   OPEN  slack        35 of 36 items passed, 2163 s
+         fail setup/func/SS: -0.014087 ns (at least 0), u_fab_xing.read_head_addr[23]$_DFF_P_/QN
+              to u_rd_buf.line_same$_DFFE_PP_/D; 3 of 89532 endpoints miss, by 0.01524 ns in all
+   FAIL  gatesim      12 of 24 items passed, 4455 s
+         fail final/test=latency,seed=2: fails from seed3: BENCH FAIL cycle 3: B with ID 231
+              and no write burst waiting for one (the same in all twelve runs)
+
+Hold is met at every corner (the worst +3.1 ps at FF), and no pin is over
+a Liberty or SDC limit, so the scan-enable row left ``signoff/pending``.
+The two other setup misses are added clock-gate enables of slot 67, at
+-0.8 and -0.3 ps. The mutant run caught 28 of 30 (one hung) and 20 of 20,
+and its two survivors are those that the specification, section 13.5,
+lists as unreachable. The run ended in SIGNOFF FAIL: 28 passed, gatesim
+failed, slack open, and antenna, levels, faults and record not applicable
+(the record check wrote 22 figures to ``runs/signoff.csv``). Figures from
+its report: 94.0 mW on the workload at SS, drop 2.44% on VDD and 1.59% on
+VSS, 100% of lines and 99.6% of branches covered, 180,324 placed cells, and
+the frozen check's 79,467 cells added, 9,478 removed, 10,255 resized and
+64,389 moved against release 1.3, with 0 changes to its ports, pins, pin
+order, outline and clock tree. The timing audits took until 11,384 s.
+
+The gate-level runs of the routed netlist failed from one of their four
+power-up states (seed3): in the third fabric cycle of the power-up reset
+the outputs still held power-up values, and the scoreboard took a B and an
+R handshake there as responses with no burst waiting. The block asserts
+its reset inside within three cycles of the pin (interface specification,
+section 1). The synthesized netlist and the earlier layouts drew other
+values from the same seed. Commit 968aa8d makes the scoreboard take AXI
+handshakes only once the outputs have first been held low in reset.
+``signoff run signoff/sivash_dcb_eco4.toml --only gatesim -j 4 --out
+build/signoff-eco4n-gs`` then passed 24 of 24 on the same layout (721 s),
+and ``make eco4-sim`` passed its twelve runs. The whole run was not made
+again with the new bench.
+
+7 Release run
+=============
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3`` started at
+10:28 in a clean clone of 0b627f4 beside the checkout, with an empty build
+folder. It built release 1.0 and ECO 1 to ECO 4 in about 70 minutes, and
+its sign-off of release 1.4 passed lock, rebuilt (the layout's timing
+models equal those of f53b47e), size, structure, design, placement, grid,
+frozen and crossings. At about 11:25 the kernel's out-of-memory handler
+ended its sign-off process (17.3 GB resident), while the record run above
+(13 GB) and a trial of the repair stage shared the machine's 47 GB. It
+gave no verdict. It would have failed gatesim as the record run did.
+
+8 Not done or not checked
 =========================
 
-- No release run was made. The layout misses setup and hold, and a
-  release run takes over three hours.
-- The compare into ``line_same`` is not mended. Clocking the crossing's
-  head flops earlier, or copies of the head address beside groups of
-  slots, would shorten it; neither was tried.
-- The hold misses and the scan-enable slew were not mended after routing.
-  A stage that inserts buffers on the routed block, legalizes them and
-  routes their nets again was not written.
-- The spare-coverage own check fails: ``13_swap`` changed the threshold of
-  9 spare cells that the ECO uses, so the counts by master differ from
-  ``doc/spare_cells.toml``. Holding the spares in the swap stage left
-  setup at -30.7 ps on the flow's parasitics (a trial of that stage alone).
-- ``make eco4-layout-check`` was not run on the third layout.
-- The second layout, with its leaf buffers and 16-bit compare, is built by
-  the scripts and patches at commit c3c3b03, and its figures in
-  ``runs/signoff.csv`` are replaced by this run's.
+- Release 1.4 has no release run. The one of 0b627f4 was ended by the
+  out-of-memory handler (section 7), and one with the bench of 968aa8d
+  takes over three hours, more than was left.
+- Setup at SS is missed by 14.1 ps into ``line_same`` and by under 1 ps on
+  two added clock-gate enables. Copies of the head line address beside
+  groups of slots, a shallower buffer tree for it in the edit stage, or a
+  compare over fewer levels would shorten the path; none was tried.
+- Clock-pin slew: 21 pins of ``clk_core`` over 60 ps at SS (66.5 ps) and
+  one of ``clk_fab`` (60.2 ps), from coupling beside release 1.3's clock
+  nets. Routing them with more space was not tried in this layout (in
+  ECO 2 it made the worst net's slew worse).
+- ``make eco4-layout-check`` was not run on the repaired layout. Sign-off's
+  equiv passed.
+- The whole sign-off run with the bench of 968aa8d was not made. Only its
+  gate-level runs were.
+- The second layout of release 1.4, with its leaf buffers and 16-bit
+  compare, is built by the scripts and patches at commit c3c3b03, and the
+  third layout before the repair stage by those at commit 5bcde04.
