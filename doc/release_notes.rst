@@ -24,16 +24,14 @@ timing models in ``views/eco4/``.
 
 Release 1.4 is not released. Its third layout, with a repair on the routed
 block's extracted parasitics (commit cbd7f7f), meets the clock-tree
-targets, hold, and the slew and load limits at every pin. Its whole
-sign-off run with ``--record`` ended in SIGNOFF FAIL: setup stayed open at
--14.1 ps at SS (3 endpoints), and the gate-level runs failed from one
-power-up state, because the bench took handshakes in the first cycles of
-the power-up reset. The bench of commit 968aa8d mends that, and the
-gate-level runs alone then passed. Release 1.4 has no release run. Its
-items that are not met stand in ``signoff/pending`` with their figures.
-The figures are those of the README and of the run record "ECO 4, held
-reads and third layout, 2026-12-27" in ``runs/``, which also names the
-earlier layouts and runs.
+targets, hold, and the slew and load limits at every pin. Its release run,
+from a clean clone of commit 7ea126b, ended in SIGNOFF FAIL with 30 checks
+passed: setup stays open at -14.1 ps at SS (3 endpoints), which
+``signoff/pending`` lists but the release bars do not accept. Its items
+that are not met stand in ``signoff/pending`` with their figures. The
+figures are those of the README and of the run records "ECO 4, held reads
+and third layout, 2026-12-27" and "Release run of 1.4, 2026-12-27" in
+``runs/``, which also name the earlier layouts and runs.
 
 Release 1.3, spare cells
 ========================
