@@ -103,8 +103,9 @@ eco4-edits: $(ECO4_FLOW)/edits.tcl
 # ============================================================================
 # Edits, spares, registers, placement, global route and repair; detailed
 # route and fill; threshold swaps; repair on the extracted parasitics and
-# its detailed route; the final database with extracted parasitics. Each
-# step saves its database, or its swaps.
+# its detailed route; two rounds of stronger drivers for the clock nets
+# near the slew limit, each with its detailed route; the final database
+# with extracted parasitics. Each step saves its database, or its swaps.
 .DELETE_ON_ERROR:
 
 ECO4_SCRIPTS    := $(FLOW_COMMON) $(ECO_HOOKS) eco/eco2/eco2.tcl eco/eco3/settings.tcl \
@@ -121,15 +122,28 @@ $(ECO4_FLOW)/12_route.odb: eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/11
 $(ECO4_FLOW)/13_swap_masters.tcl: eco/eco4/13_swap.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) $(ECO4_FLOW)/12_route.odb
 	$(call eco4_step,13_swap,$(ECO4_FLOW))
 
-$(ECO4_FLOW)/14_repair.odb: eco/eco4/14_repair.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) $(ECO4_FLOW)/12_route.odb \
-                            $(ECO4_FLOW)/13_swap_masters.tcl
+$(ECO4_FLOW)/14_repair.odb: eco/eco4/14_repair.tcl eco/eco4/placement.tcl $(ECO4_SCRIPTS) $(GRADE_HOOKS) \
+                            $(ECO4_FLOW)/12_route.odb $(ECO4_FLOW)/13_swap_masters.tcl
 	$(call eco4_step,14_repair,$(ECO4_FLOW))
 
 $(ECO4_FLOW)/15_route.odb: eco/eco4/15_route.tcl eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/14_repair.odb
 	$(call eco4_step,15_route,$(ECO4_FLOW))
 
-$(ECO4_FLOW)/10_final.odb: eco/eco4/16_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/15_route.odb
-	$(call eco4_step,16_final,$(ECO4_FLOW))
+$(ECO4_FLOW)/16_slew.odb: eco/eco4/16_slew.tcl eco/eco4/placement.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/15_route.odb
+	$(call eco4_step,16_slew,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/17_route.odb: eco/eco4/17_route.tcl eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/16_slew.odb
+	$(call eco4_step,17_route,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/18_slew.odb: eco/eco4/18_slew.tcl eco/eco4/16_slew.tcl eco/eco4/placement.tcl $(ECO4_SCRIPTS) \
+                          $(ECO4_FLOW)/17_route.odb
+	$(call eco4_step,18_slew,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/19_route.odb: eco/eco4/19_route.tcl eco/eco4/12_route.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/18_slew.odb
+	$(call eco4_step,19_route,$(ECO4_FLOW))
+
+$(ECO4_FLOW)/10_final.odb: eco/eco4/20_final.tcl $(ECO4_SCRIPTS) $(ECO4_FLOW)/19_route.odb
+	$(call eco4_step,20_final,$(ECO4_FLOW))
 
 $(ECO4_FLOW)/final.def $(ECO4_FLOW)/final.v $(ECO4_FLOW)/final.spef: $(ECO4_FLOW)/10_final.odb
 

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. eco2 eco2.tcl]
 source [file join [file dirname [info script]] .. eco3 settings.tcl]
 source [file join [file dirname [info script]] .. .. tools grade_hooks.tcl]
 source [file join [file dirname [info script]] registers.tcl]
+source [file join [file dirname [info script]] placement.tcl]
 
 set ::clock_tree_built 1
 open_stage 12_route $corners
@@ -38,102 +39,8 @@ set enable_slew_margin  15
 set clock_slew_guard    55
 set eco_padding         1
 
-# ============================================================================
-# Nets to route again
-# ============================================================================
-# A net loses its wires where one of its cells is new, moved or of another
-# function or size, or where a pin joined or left it.
+# Nets that lose their wires besides those of changed cells
 set rewired [dict create]
-
-proc touched_nets {} {
-  set nets $::rewired
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[is_filler $inst]} {
-      continue
-    }
-    if {[dict exists $::start_masters $name]
-        && [dict get $::start_places $name] eq [$inst getLocation]
-        && [cell_function [dict get $::start_masters $name]] eq [cell_function [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
-# ============================================================================
-# Legal places for changed cells
-# ============================================================================
-# Start cells of unchanged width stay locked, new cells get a free site on
-# each side, and the payload SRAM's grid island takes no cell.
-proc island_blockages {} {
-  set blockages {}
-  lassign $::macro_grid_halo left bottom right top
-  foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::payload_master} {
-      set box [$inst getBBox]
-      lappend blockages [odb::dbBlockage_create [block] \
-                           [expr {[$box xMin] - [dbu $left]}] [expr {[$box yMin] - [dbu $bottom]}] \
-                           [expr {[$box xMax] + [dbu $right]}] [expr {[$box yMax] + [dbu $top]}]]
-    }
-  }
-  return $blockages
-}
-
-proc legalize_changed {} {
-  set blockages [island_blockages]
-  set locked {}
-  set padded {}
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[dict exists $::start_masters $name]} {
-      set start [[[ord::get_db] findMaster [dict get $::start_masters $name]] getWidth]
-      if {$start == [[$inst getMaster] getWidth]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend padded $name
-    }
-  }
-  if {[llength $padded] > 0} {
-    set_placement_padding -instances [get_cells $padded] -left $::eco_padding -right $::eco_padding
-  }
-  detailed_placement
-  if {[llength $padded] > 0} {
-    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach blockage $blockages {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
-# Repair may not shift start cells aside for its own.
-proc with_start_locked {script} {
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_masters [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  uplevel 1 $script
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # The clock tree, the SRAMs, the spares (whose function and drive the
 # spare check counts) and the registers of clock nets over the guard, since

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# 16_final.tcl
+# 20_final.tcl
 # ECO 4 final database, parasitics and slew stop
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. .. flow common.tcl]
@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] .. eco2 eco2.tcl]
 source [file join [file dirname [info script]] .. eco3 settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 15_route $corners
-file delete $report_dir/16_final.txt
+open_stage 19_route $corners
+file delete $report_dir/20_final.txt
 
 # Written ahead of extraction, which drops the router's patches
 write_db      $build_dir/final.odb
@@ -29,24 +29,24 @@ foreach corner $corners {
 # Timing, limits and clock-pin slew
 # ============================================================================
 lassign [clock_tree] tree_cells tree_nets
-report_worst_paths 16_final
-report_lines 16_final [timing_lines final]
+report_worst_paths 20_final
+report_lines 20_final [timing_lines final]
 
 # Limits with scan_en free, since the timer gives no slew on its tree while
 # the constraints hold it at 0
 unset_case_analysis [get_ports $case_ports]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/16_final_limits.rpt
+  > $report_dir/20_final_limits.rpt
 set_case_analysis 0 [get_ports $case_ports]
-set file [open $report_dir/16_final_limits.rpt]
+set file [open $report_dir/20_final_limits.rpt]
 set limit_count [regexp -all {VIOLATED} [read $file]]
 close $file
-report_lines 16_final [list [format "%-30s %d" limit_violations $limit_count]]
+report_lines 20_final [list [format "%-30s %d" limit_violations $limit_count]]
 
 # Release 1.0's name, which the views and own checks read
 save_stage 10_final
 
-# A clock pin over the limit is reported, and sign-off's electrical check
-# judges it.
+# A clock pin over the limit is reported here. The clock-slew own check,
+# which make signoff runs, judges every pin at each corner and mode.
 lassign [worst_clock_slew $tree_nets slow] slew net
-report_lines 16_final [list [format "%-30s %d" clock_slew_over_limit [expr {$slew > $clock_slew_limit}]]]
+report_lines 20_final [list [format "%-30s %d" clock_slew_over_limit [expr {$slew > $clock_slew_limit}]]]
