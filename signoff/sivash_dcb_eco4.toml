@@ -68,8 +68,26 @@ except = [
   "u_apb_xing.*",
   "u_apb_regs.*",
   "u_bias_walker.walk_done*",
+  # Release 1.3's clock drivers that the clock-pin slew repair resized or
+  # swapped to SLVT, each in its place, on its own net
+  "clkbuf_0__031321_",
+  "clkbuf_0__031330_",
+  "clkbuf_0__031332_",
+  "clkbuf_0__031346_",
+  "clkbuf_0__031444_",
+  "clkbuf_0__031462_",
+  "clkbuf_0__031463_",
+  "clkbuf_0__031490_",
+  "clkbuf_0__031492_",
+  "clkbuf_0__031504_",
+  "clkbuf_0__031515_",
+  "u_tracker.u_cam.g_entry[58].u_gate.u_icg",
+  "u_tracker.g_row[4].u_gate.u_icg",
+  "u_tracker.g_row[19].u_gate.u_icg",
+  "u_tracker.g_row[25].u_gate.u_icg",
+  "u_tracker.g_row[49].u_gate.u_icg",
 ]
-reason = "ECO 4 repairs read order, the walker's start and status crossing and the byte-enable rows on the routed release 1.3, whose abstract and clock latencies the parent uses"
+reason = "ECO 4 repairs read order, the walker's start and status crossing and the byte-enable rows on the routed release 1.3, whose abstract and clock latencies the parent uses, and gives release 1.3's clock nets over the slew guard stronger drivers"
 
 # ==========================================================================
 # Goals of release 1.1
