@@ -22,16 +22,31 @@ adds the patches and scripts in ``eco/eco4/``, the constraints
 sign-off configuration ``signoff/sivash_dcb_eco4.toml`` and its functional
 timing models in ``views/eco4/``.
 
-Release 1.4 is not released. Its third layout, with a repair on the routed
-block's extracted parasitics (commit cbd7f7f), meets the clock-tree
-targets, hold, and the slew and load limits at every pin. Its release run,
-from a clean clone of commit 7ea126b, ended in SIGNOFF FAIL with 30 checks
-passed: setup stays open at -14.1 ps at SS (3 endpoints), which
-``signoff/pending`` lists but the release bars do not accept. Its items
-that are not met stand in ``signoff/pending`` with their figures. The
-figures are those of the README and of the run records "ECO 4, held reads
-and third layout, 2026-12-27" and "Release run of 1.4, 2026-12-27" in
-``runs/``, which also name the earlier layouts and runs.
+Release 1.4 is not released. Its third layout has a repair on the routed
+block's extracted parasitics (commit cbd7f7f), which meets the clock-tree
+targets, hold, and Liberty's and the data paths' slew and load limits at
+every pin. Its release run, from a clean clone of commit 7ea126b, ended in
+SIGNOFF FAIL with 30 checks passed: setup stays open at -14.1 ps at SS (3
+endpoints), which ``signoff/pending`` lists but the release bars do not
+accept. That layout also missed the constraints' 60 ps bound on clock
+paths at SS, on 22 clock-tree pins in each mode
+(``sivash_dcb_eco4:electrical:slew/func/SS`` and ``slew/shift/SS``, worst
+66.5 ps), which sign-off's electrical check does not judge.
+
+Two rounds of stronger clock drivers after the repair (commit eacab84,
+stages ``16_slew`` to ``19_route``) bring every clock-tree pin within the
+bound at every corner in both modes: 57.6 ps worst at SS on ``clk_core``
+and 53.6 ps on ``clk_fab``, by the clock-slew own check. They resize or
+swap 16 of release 1.3's clock drivers and one of the ECO's own, each in
+its place. The timing models are committed again from this layout: the
+``axi_wdata`` and ``axi_wstrb`` setup arcs move by up to +8.1 ps and their
+hold arcs by up to -6.4 ps at SS. No release run has been made of the
+slew-repaired layout. Its items that are not met stand in
+``signoff/pending`` with their figures. The figures are those of the
+README and of the run records "ECO 4, held reads and third layout,
+2026-12-27", "Release run of 1.4, 2026-12-27" and "ECO 4, clock-pin slew
+repair, 2026-12-28" in ``runs/``, which also name the earlier layouts and
+runs.
 
 Release 1.3, spare cells
 ========================
