@@ -134,10 +134,10 @@ The whole sign-off of release 1.4's configuration ran on this layout, with
 the timing models of commit 5189bc2, from 05:19: ``signoff run
 signoff/sivash_dcb_eco4.toml -j 3 --out build/signoff-eco4 -D
 repair=build/eco4 --record`` (sign-off command version 1.6d), without the
-release bars. The check lines below are those that it had printed when
-this record was written, in the order in which they ended, with the time
-in seconds from its start; the notes are left out. The timing audits
-(exceptions, constrained, clocks, sdc) and the verdict had not ended.
+release bars. It ended at 09:07 (13,651 s) in SIGNOFF OPEN with 29 checks
+passed: only slack failed, on its pending row. The check lines below are
+in the order in which they ended, with the time in seconds from its start;
+the notes are left out.
 
 .. code-block:: text
 
@@ -169,10 +169,19 @@ in seconds from its start; the notes are left out. The timing audits
    PASS  routing      5 of 5 items passed, 5104 s
    PASS  drc          3 of 3 items passed, 7478 s
    PASS  mutants      2 of 2 items passed, 7866 s
+   PASS  exceptions   3 of 3 items passed, 13644 s
+   PASS  clocks       22 of 22 items passed, 13647 s
+   PASS  constrained  19 of 19 items passed, 13648 s
+   PASS  sdc          22 of 22 items passed, 13651 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN sivash_dcb_eco4 (not signed off): 29 passed; open: slack; not applicable: antenna, levels, faults, record
 
 Setup at SS reads -14.0 ps on the head line compare, against -14.1 ps on
 the layout before, and hold +3.1 ps at FF, as before. The static drop is
-2.44% on VDD and 1.59% on VSS, as before. The own checks
+2.44% on VDD and 1.59% on VSS, and the power at SS 94.1 mW, as before. The own checks
 (``make eco4-own-checks``) passed 8 of 8; the clock tree's insertion and
 skew at SS stay 339.7 and 53.9 ps.
 

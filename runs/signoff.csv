@@ -64,20 +64,20 @@ sivash_dcb_eco4,bench_read_lines_per_kcycle,1000
 sivash_dcb_eco4,bench_snoop_response_cycles,5
 sivash_dcb_eco4,bench_two_stream_read_lines_per_kcycle,1000
 sivash_dcb_eco4,bench_write_lines_per_kcycle,1000
-sivash_dcb_eco4,cell_area_um2,29344.5
+sivash_dcb_eco4,cell_area_um2,29345.2
 sivash_dcb_eco4,core_area_um2,68874.8
 sivash_dcb_eco4,die_area_um2,70013.2
 sivash_dcb_eco4,excepted_endpoints,280
 sivash_dcb_eco4,exceptions,7
-sivash_dcb_eco4,hold_slack_ns,0.003051
+sivash_dcb_eco4,hold_slack_ns,0.003063
 sivash_dcb_eco4,late_combined,999.8
 sivash_dcb_eco4,max_delays_ns,12.4999
 sivash_dcb_eco4,period_ns,0.8333
-sivash_dcb_eco4,power_mw,94.0494
-sivash_dcb_eco4,setup_slack_ns,-0.014087
+sivash_dcb_eco4,power_mw,94.0603
+sivash_dcb_eco4,setup_slack_ns,-0.013959
 sivash_dcb_eco4,synth_cells,119798
 sivash_dcb_eco4,timed_endpoints,227416
-sivash_dcb_eco4,wire_length_um,1.80479e+06
+sivash_dcb_eco4,wire_length_um,1.80478e+06
 sivash_dcb_spare,bench_held_go_write_lines_per_kcycle,1000
 sivash_dcb_spare,bench_late_combined_write_lines_per_kcycle,999.8
 sivash_dcb_spare,bench_pull_to_data_cycles,6
