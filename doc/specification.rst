@@ -455,22 +455,36 @@ four places of the read buffer. Reads of other lines pass it, and the read
 path stops only when a fifth read must be held. Lines of unsupported
 bursts, which send no RdCurr, are never held.
 
-The crossing's line is compared with the full line address of every
-waiting slot in the core cycle before the fabric-phase cycle in which it
-can be taken, and the result is registered, together with the one slot of
-its line whose RdCurr has already gone, if there is one. Lines are taken,
-slots allocated and data written only in fabric-phase cycles, and a
-release in between frees only a slot whose data has been written, so the
-registered result still holds when it is used. The crossing keeps the line
-address at its head in a flop of its own, so that the compare starts at a
-flop and not behind the entry select. A held read waits for the slot of the
-read before it: the slot already sent, or that of the last older held read
-of its line once that read is sent. It goes to the tracker in the next
-fabric cycle after that slot's data has been written, when no older held
-read of its line is left and the tracker takes it, so reads of one line
-reach the tracker in AXI order. A read that waits behind a write in the
-tracker keeps its slot waiting, so later reads of its line are held until
-the write has retired and the read's data has been written.
+A line moves from the head of the crossing into a one-entry line stage and
+is taken from there. It moves in the fabric-phase cycle in which the stage
+is empty or its line is taken, so one line per fabric cycle still passes.
+A read goes to the tracker at the earliest in the fabric cycle after the
+one in which its line first stands at the head. The compare of a line with
+the full line address of all 256 slots is split over two core cycles. In
+the core cycle before a line can move into the stage, the head line of the
+crossing is compared with the stored line of every slot, and the 256
+results are registered. A slot's line is written only at its allocation,
+so after the move the results stand for the stage's line, except for the
+slot allocated as the line moved in. That slot holds the stage's previous
+line, and takes the registered compare of the two lines instead. In the
+core cycle before the line can be taken, the results are masked with the
+waiting slots. Whether any waiting slot holds the line, and the one slot
+of the line whose RdCurr has already gone, if there is one, are registered
+there. Lines move and are taken, slots allocated, data written and held
+reads sent only in fabric-phase cycles, and a release in between frees
+only a slot whose data has been written, so each registered result holds
+when it is used. The crossing keeps the line address at its head in a flop
+of its own, so that the compare starts at a flop and not behind the entry
+select.
+
+A held read waits for the slot of the read before it: the slot already
+sent, or that of the last older held read of its line once that read is
+sent. It goes to the tracker in the next fabric cycle after that slot's
+data has been written, when no older held read of its line is left and the
+tracker takes it, so reads of one line reach the tracker in AXI order. A
+read that waits behind a write in the tracker keeps its slot waiting, so
+later reads of its line are held until the write has retired and the
+read's data has been written.
 
 6.3 H2D data credits and landing buffer
 ---------------------------------------

@@ -543,6 +543,25 @@
    // Retires, core to fabric
 --- a/rtl/rd_buf.sv
 +++ b/rtl/rd_buf.sv
+@@ -11,12 +11,12 @@
+   input  logic                   scan_en,
+ 
+   // Lines from the crossing
+-  input  logic                   line_valid,
+-  output logic                   line_ready,
+-  input  logic [LINE_ADDR_W-1:0] line_addr,
+-  input  logic [AXI_ID_W-1:0]    line_id,
+-  input  logic                   line_last,
+-  input  logic                   line_error,
++  input  logic                   cross_valid,
++  output logic                   cross_ready,
++  input  logic [LINE_ADDR_W-1:0] cross_addr,
++  input  logic [AXI_ID_W-1:0]    cross_id,
++  input  logic                   cross_last,
++  input  logic                   cross_error,
+ 
+   // Read requests to the tracker
+   output logic                   read_req_valid,
 @@ -49,6 +49,8 @@
    localparam int LANDING_PTR_W   = 2;
    localparam int LANDING_COUNT_W = $clog2(LANDING_DEPTH + 1);
@@ -552,14 +571,57 @@
  
    // ==========================================================================
    // Free slots
-@@ -118,19 +120,35 @@
+@@ -110,6 +112,43 @@
+   end
+ 
+   // ==========================================================================
++  // Line stage
++  // ==========================================================================
++  // The crossing's head line moves into the line stage, and is taken from
++  // there. It moves in the fab_phase cycle in which the stage is empty or its
++  // line is taken, so one line a fabric cycle still passes. In the fabric
++  // cycle before, at the head of the crossing, it is compared with the line
++  // of every slot (same-line order, below).
++  logic                   line_valid;
++  logic                   line_ready;
++  logic                   line_load;
++  logic [LINE_ADDR_W-1:0] line_addr;
++  logic [AXI_ID_W-1:0]    line_id;
++  logic                   line_last;
++  logic                   line_error;
++  logic                   line_stale;
++
++  assign line_load   = fab_phase & ~line_stale & ~core_reset & (~line_valid | allocate);
++  assign cross_ready = line_load;
++
++  always_ff @(posedge clk_core) begin
++    if (core_reset) begin
++      line_valid <= 1'b0;
++    end else if (line_load) begin
++      line_valid <= cross_valid;
++    end
++  end
++
++  always_ff @(posedge clk_core) begin
++    if (line_load) begin
++      line_addr  <= cross_addr;
++      line_id    <= cross_id;
++      line_last  <= cross_last;
++      line_error <= cross_error;
++    end
++  end
++
++  // ==========================================================================
+   // Line acceptance
+   // ==========================================================================
+   // Lines are ordered in 16 classes by the low four bits of the AXI ID, and
+@@ -118,19 +157,34 @@
    logic [CLASS_W-1:0] line_class;
    logic [CLASS_W-1:0] tail_class;
    logic               tail_known;
 -
 +  logic               line_take;
 +  logic               line_same;
-+  logic               line_stale;
 +  logic               held_room;
 +  logic               held_issue_try;
 +  logic               hold;
@@ -593,7 +655,7 @@
    logic                  slot_last    [SLOT_COUNT];
    logic                  slot_error   [SLOT_COUNT];
    logic [SLOT_W-1:0]     slot_next    [SLOT_COUNT];
-@@ -145,6 +163,7 @@
+@@ -145,6 +199,7 @@
      logic                 meta_clk;
      logic                 next_clk;
      logic [ID_HIGH_W-1:0] id_high;
@@ -601,7 +663,7 @@
      logic                 last;
      logic                 error;
      logic [SLOT_W-1:0]    next;
-@@ -159,11 +178,13 @@
+@@ -159,11 +214,13 @@
  
      always_ff @(posedge meta_clk) begin
        id_high <= line_id[AXI_ID_W-1:CLASS_W];
@@ -615,7 +677,7 @@
      assign slot_last[slot]    = last;
      assign slot_error[slot]   = error;
  
-@@ -201,6 +222,155 @@
+@@ -201,6 +258,198 @@
    assign slot_waiting = ~slot_free & ~slot_filled;
  
    // ==========================================================================
@@ -626,13 +688,24 @@
 +  // data. A later read is held in one of four places, and the read path
 +  // stops only when a fifth comes. Reads of other lines pass it.
 +  //
-+  // The crossing's line is compared with the full line address of every
-+  // waiting slot in the core cycle before the line can be taken, and the
-+  // result is registered. Lines are taken, slots allocated and data filled
-+  // only in fab_phase cycles, so nothing of the compare changes in between,
-+  // and a release frees only a filled slot. A compare made in a fab_phase
-+  // cycle, which happens once as the phase aligns after a core reset, holds
-+  // the line.
++  // The compare of a line with all 256 slots is spread over three core
++  // cycles. While a line stands at the head of the crossing, it is copied
++  // into one register for each group of 16 slots, and in the next core
++  // cycle each copy is compared with the stored line of its slots. Both are
++  // registered, and stand for the head line by the end of its fabric cycle.
++  // A slot's line changes only as the slot is allocated, so in the cycle
++  // after the move the 256 results stand for the stage's line, except for
++  // the slot allocated as it moved in: that slot takes the stage's line
++  // before it, and gets the compare of the two lines. They are kept for the
++  // stage's line until the next move. In the core cycle before the take,
++  // the results of the slots that wait for their data give line_same and
++  // the slots of the line already sent, and these are registered. Lines
++  // move and are taken, slots allocated, data filled and held reads sent
++  // only in fab_phase cycles, so each compare sees the slots as they stand
++  // at the move or at the take, and a release frees only a filled slot. A
++  // compare made in a fab_phase cycle, which happens once as the phase
++  // aligns after a core reset, holds the line at the head of the crossing or
++  // in the stage.
 +  //
 +  // A held read waits for the slot of the read before it. That is the slot
 +  // of its line already sent to the tracker, of which there is at most one,
@@ -642,6 +715,13 @@
 +  logic [SLOT_COUNT-1:0]  slot_held;
 +  logic [SLOT_COUNT-1:0]  slot_same_line;
 +  logic [SLOT_COUNT-1:0]  slot_sent_match;
++  logic [LINE_ADDR_W-1:0] same_address [GROUPS];
++  logic [SLOT_COUNT-1:0]  same_head;
++  logic [SLOT_COUNT-1:0]  same_line;
++  logic                   same_pair;
++  logic                   same_moved;
++  logic                   same_allocated;
++  logic [SLOT_W-1:0]      same_allocated_slot;
 +  logic [SLOT_W-1:0]      line_wait_slot;
 +  logic                   line_wait;
 +  logic                   line_wait_filled;
@@ -656,9 +736,34 @@
 +  logic                   held_issue;
 +  logic                   leave_same;
 +
++  // Head of the crossing against every slot
++  always_ff @(posedge clk_core) begin
++    for (int group = 0; group < GROUPS; group++) begin
++      same_address[group] <= cross_addr;
++    end
++    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
++      same_head[slot] <= slot_line[slot] == same_address[slot / 16];
++    end
++  end
++
++  // The move, and the slot allocated with it, as they were at the last edge
++  always_ff @(posedge clk_core) begin
++    same_pair           <= line_addr == cross_addr;
++    same_moved          <= line_load;
++    same_allocated      <= allocate;
++    same_allocated_slot <= free_slot;
++    same_line           <= slot_same_line;
++  end
++
 +  always_comb begin
 +    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-+      slot_same_line[slot] = slot_line[slot] == line_addr;
++      if (~same_moved) begin
++        slot_same_line[slot] = same_line[slot];
++      end else if (same_allocated & (same_allocated_slot == SLOT_W'(slot))) begin
++        slot_same_line[slot] = same_pair;
++      end else begin
++        slot_same_line[slot] = same_head[slot];
++      end
 +    end
 +  end
 +
@@ -782,6 +887,25 @@
    logic [1:0]             error_event;
  
    assign error_event = {response_error, read_data_error};
+@@ -456,12 +456,12 @@
+     .core_reset        (core_reset),
+     .fab_phase         (fab_phase),
+     .scan_en           (scan_en),
+-    .line_valid        (core_read_line_valid),
+-    .line_ready        (core_read_line_ready),
+-    .line_addr         (core_read_line_addr),
+-    .line_id           (core_read_line_id),
+-    .line_last         (core_read_line_last),
+-    .line_error        (core_read_line_error),
++    .cross_valid       (core_read_line_valid),
++    .cross_ready       (core_read_line_ready),
++    .cross_addr        (core_read_line_addr),
++    .cross_id          (core_read_line_id),
++    .cross_last        (core_read_line_last),
++    .cross_error       (core_read_line_error),
+     .read_req_valid    (read_req_valid),
+     .read_req_ready    (read_req_ready),
+     .read_req_addr     (read_req_addr),
 @@ -555,7 +555,7 @@
      .walk_start           (walk_start),
      .walk_page            (walk_page),
