@@ -43,3 +43,8 @@ source $constraints_dir/scan.tcl
 # ==========================================================================
 source $constraints_dir/resets.tcl
 source $constraints_dir/eco4/crossings.tcl
+
+# ==========================================================================
+# Multicycle paths
+# ==========================================================================
+source $constraints_dir/eco4/read_buffer.tcl

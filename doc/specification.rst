@@ -459,23 +459,26 @@ A line moves from the head of the crossing into a one-entry line stage and
 is taken from there. It moves in the fabric-phase cycle in which the stage
 is empty or its line is taken, so one line per fabric cycle still passes.
 A read goes to the tracker at the earliest in the fabric cycle after the
-one in which its line first stands at the head. The compare of a line with
-the full line address of all 256 slots is split over two core cycles. In
-the core cycle before a line can move into the stage, the head line of the
-crossing is compared with the stored line of every slot, and the 256
-results are registered. A slot's line is written only at its allocation,
-so after the move the results stand for the stage's line, except for the
-slot allocated as the line moved in. That slot holds the stage's previous
-line, and takes the registered compare of the two lines instead. In the
-core cycle before the line can be taken, the results are masked with the
-waiting slots. Whether any waiting slot holds the line, and the one slot
-of the line whose RdCurr has already gone, if there is one, are registered
-there. Lines move and are taken, slots allocated, data written and held
-reads sent only in fabric-phase cycles, and a release in between frees
-only a slot whose data has been written, so each registered result holds
-when it is used. The crossing keeps the line address at its head in a flop
-of its own, so that the compare starts at a flop and not behind the entry
-select.
+one in which its line first stands at the head. While the line stands at
+the head, it is compared with the stored line of every slot, and the 256
+results are registered at the end of the fabric cycle. The head line and
+the stored lines change only at the end of fabric-phase cycles, so the
+compare has two core cycles. The functional constraints give its paths a
+multicycle of two, and the testbench asserts on every edge that neither
+input changes at the end of another cycle, and that the results are used
+only when they were registered two core cycles after their inputs last
+changed. A slot's line is written only at its allocation, so after the
+move the results stand for the stage's line, except for the slot allocated
+as the line moved in. That slot holds the stage's previous line, and takes
+the registered compare of the two lines instead. In the core cycle before
+the line can be taken, the results are masked with the waiting slots.
+Whether any waiting slot holds the line, and the one slot of the line
+whose RdCurr has already gone, if there is one, are registered there.
+Lines move and are taken, slots allocated, data written and held reads
+sent only in fabric-phase cycles, and a release in between frees only a
+slot whose data has been written, so each registered result holds when it
+is used. The crossing keeps the line address at its head in a flop of its
+own, so that the compare starts at a flop and not behind the entry select.
 
 A held read waits for the slot of the read before it: the slot already
 sent, or that of the last older held read of its line once that read is

@@ -109,7 +109,7 @@ eco4-edits: $(ECO4_FLOW)/edits.tcl
 .DELETE_ON_ERROR:
 
 ECO4_SCRIPTS    := $(FLOW_COMMON) $(ECO_HOOKS) eco/eco2/eco2.tcl eco/eco3/settings.tcl \
-                   eco/eco4/registers.tcl $(ECO4_SDC) constraints/eco4/crossings.tcl \
+                   eco/eco4/registers.tcl $(ECO4_SDC) constraints/eco4/crossings.tcl constraints/eco4/read_buffer.tcl \
                    $(wildcard constraints/*.tcl)
 ECO4_FROM_START := ECO_START_DB=$(abspath $(ECO4_START)) ECO_PATCH=$(abspath $(ECO4_FLOW)/edits.tcl)
 

@@ -677,7 +677,7 @@
      assign slot_last[slot]    = last;
      assign slot_error[slot]   = error;
  
-@@ -201,6 +258,198 @@
+@@ -201,6 +258,197 @@
    assign slot_waiting = ~slot_free & ~slot_filled;
  
    // ==========================================================================
@@ -688,24 +688,25 @@
 +  // data. A later read is held in one of four places, and the read path
 +  // stops only when a fifth comes. Reads of other lines pass it.
 +  //
-+  // The compare of a line with all 256 slots is spread over three core
-+  // cycles. While a line stands at the head of the crossing, it is copied
-+  // into one register for each group of 16 slots, and in the next core
-+  // cycle each copy is compared with the stored line of its slots. Both are
-+  // registered, and stand for the head line by the end of its fabric cycle.
-+  // A slot's line changes only as the slot is allocated, so in the cycle
-+  // after the move the 256 results stand for the stage's line, except for
-+  // the slot allocated as it moved in: that slot takes the stage's line
-+  // before it, and gets the compare of the two lines. They are kept for the
-+  // stage's line until the next move. In the core cycle before the take,
-+  // the results of the slots that wait for their data give line_same and
-+  // the slots of the line already sent, and these are registered. Lines
-+  // move and are taken, slots allocated, data filled and held reads sent
-+  // only in fab_phase cycles, so each compare sees the slots as they stand
-+  // at the move or at the take, and a release frees only a filled slot. A
-+  // compare made in a fab_phase cycle, which happens once as the phase
-+  // aligns after a core reset, holds the line at the head of the crossing or
-+  // in the stage.
++  // The compare of a line with all 256 slots takes two core cycles. The
++  // head line of the crossing and the slots' lines change only at the end
++  // of fab_phase cycles, so their compare is registered at the end of the
++  // next fab_phase cycle, two core cycles after its inputs last changed. The
++  // constraints give these paths a multicycle of two, and the bench asserts
++  // that neither input changes at the end of any other cycle. A slot's line
++  // changes only as the slot is allocated, so in the cycle after the move
++  // the 256 results stand for the stage's line, except for the slot
++  // allocated as it moved in: that slot takes the stage's line before it,
++  // and gets the compare of the two lines. They are kept for the stage's
++  // line until the next move. In the core cycle before the take, the
++  // results of the slots that wait for their data give line_same and the
++  // slots of the line already sent, and these are registered. Lines move
++  // and are taken, slots allocated, data filled and held reads sent only in
++  // fab_phase cycles, so each compare sees the slots as they stand at the
++  // move or at the take, and a release frees only a filled slot. A compare
++  // made in a fab_phase cycle, which happens once as the phase aligns after
++  // a core reset, holds the line at the head of the crossing or in the
++  // stage, and its results are not used.
 +  //
 +  // A held read waits for the slot of the read before it. That is the slot
 +  // of its line already sent to the tracker, of which there is at most one,
@@ -715,7 +716,6 @@
 +  logic [SLOT_COUNT-1:0]  slot_held;
 +  logic [SLOT_COUNT-1:0]  slot_same_line;
 +  logic [SLOT_COUNT-1:0]  slot_sent_match;
-+  logic [LINE_ADDR_W-1:0] same_address [GROUPS];
 +  logic [SLOT_COUNT-1:0]  same_head;
 +  logic [SLOT_COUNT-1:0]  same_line;
 +  logic                   same_pair;
@@ -738,11 +738,10 @@
 +
 +  // Head of the crossing against every slot
 +  always_ff @(posedge clk_core) begin
-+    for (int group = 0; group < GROUPS; group++) begin
-+      same_address[group] <= cross_addr;
-+    end
-+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-+      same_head[slot] <= slot_line[slot] == same_address[slot / 16];
++    if (fab_phase) begin
++      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
++        same_head[slot] <= slot_line[slot] == cross_addr;
++      end
 +    end
 +  end
 +
