@@ -52,8 +52,8 @@ except = [
   "clkbuf_eco4_*",
   "*_eco4*",
   "u_rd_buf.g_slot*.line*",
-  "u_rd_buf.line_same*",
-  "u_rd_buf.line_stale*",
+  "u_rd_buf.line_*",
+  "u_rd_buf.same_*",
   "u_rd_buf.slot_sent_match*",
   "u_fab_xing.read_head_addr*",
   "u_rd_buf.held_*",

@@ -36,8 +36,10 @@ report_lines 13_swap [timing_lines routed]
 # ============================================================================
 # Held cells
 # ============================================================================
-# The clock tree's cells and nets, the SRAMs, and the registers on clock
-# nets near the slew limit, since a faster flop has a larger clock pin
+# The clock tree's cells and nets, the SRAMs, the hold buffers, and the
+# registers on clock nets near the slew limit, since a faster flop has a
+# larger clock pin. The swap can give a hold buffer a plain buffer of
+# another threshold (HB4xp67 R to BUFx4 L), which undoes its hold repair.
 set guarded [clock_nets_over $tree_nets slow $clock_slew_guard]
 set guarded_registers {}
 foreach row $guarded {
@@ -51,7 +53,7 @@ foreach row $guarded {
 }
 set held_cells [dict values $tree_cells]
 foreach inst [[block] getInsts] {
-  if {[is_macro $inst]} {
+  if {[is_macro $inst] || [string match HB* [[$inst getMaster] getName]]} {
     lappend held_cells $inst
   }
 }

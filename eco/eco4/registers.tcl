@@ -810,16 +810,13 @@ proc join_enable_nets {} {
 # ============================================================================
 # Registers clocked with their launch
 # ============================================================================
-# line_same takes the compare of the crossing's read line with the stored
-# line of all 256 slots in one core period. A leaf of its own clocked the
-# compare's register 139 ps before the crossing's read entries in a trial
-# (SS), which the compare could not make up. It is clocked from the net of
-# the nearest flop of the line's address. A buffer of its own on that net
-# lent the compare about 20 ps, but took the clock's insertion delay to
-# 360.9 ps at SS, over its limit of 350 ps.
-set launch_clocks {
-  u_rd_buf.line_same*  u_fab_xing.read_head_addr*
-}
+# A register named here (a pattern, then the pattern of its launch flops)
+# is clocked from the clock net of the nearest of its launch flops, not
+# from the subtree of the added sinks. No register needs it now: line_same
+# takes registered per-slot results of the compare of the crossing's head
+# line with the stored lines (the read buffer's RTL, same-line order), and
+# its paths start at flops of the subtree.
+set launch_clocks {}
 
 proc clock_from_launch {} {
   foreach {name pattern} $::launch_clocks {
