@@ -48,6 +48,15 @@ README and of the run records "ECO 4, held reads and third layout,
 repair, 2026-12-28" in ``runs/``, which also name the earlier layouts and
 runs.
 
+The read buffer now takes each line from a one-entry line stage, and its
+compare with the 256 stored lines has two core cycles, under a multicycle
+path that the bench asserts (commits 71d6d57 and dfab6e5). A read reaches
+the tracker one fabric cycle later, and no rule or figure at the ports
+changes. On this fourth layout the compare meets setup, and the flow
+reads -11.3 ps at SS on the clock-gate enables of slot 83 and 61.9 ps on
+one clock pin (the run record "ECO 4, two-cycle line compare,
+2026-12-28"). Its timing models and a release run are still to be made.
+
 Release 1.3, spare cells
 ========================
 

@@ -50,3 +50,4 @@ date,time,commit,build,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,13:55,cbd7f7f,release 1.4 (ECO 4) third layout repaired after routing --record,signoff (FAIL),-14.1,-15.2,3.1,,0,180324,29344.5,77.4,2026-12-27_eco4_third.rst,"make -k signoff-eco4-run ECO4_BUILD=build/eco4n ECO4_SIGNOFF_OUT=build/signoff-eco4n SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3 on the layout of cbd7f7f with the timing models of f53b47e and the pending rows of 0b627f4; signoff/sivash_dcb_eco4.toml: SIGNOFF FAIL; slack open (setup -14.1 ps SS into u_rd_buf.line_same, 3 endpoints; hold met), gatesim failed (12 of 24: power-up handshakes taken by the bench from seed3, mended by the bench of 968aa8d, whose gatesim alone passed 24 of 24); electrical passed; mutants 28 of 30 and 20 of 20; 94.0 mW, drop 2.44% VDD and 1.59% VSS; frozen 79467 added, 9478 removed, 10255 resized, 64389 moved, 0 changes to ports, pins, pin order, outline and clock tree; own checks 7 of 8 passed (clock-slew failed); 190 min"
 2026-12-27,18:13,7ea126b,release run of 1.4 (clean clone),signoff (FAIL),-14.1,-15.2,3.1,,0,180324,29344.5,77.4,2026-12-27_release_1.4.rst,"make -k -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3 in a clean clone beside the checkout with an empty build folder, from 14:33; layouts of 1.0 and ECO 1 to ECO 4 equal the checkout's byte for byte; signoff/sivash_dcb_eco4.toml --release: SIGNOFF FAIL, 30 passed; failed slack (setup -14.1 ps SS into u_rd_buf.line_same, 3 endpoints, pending; hold +3.1 ps FF); gatesim 24 of 24; mutants 28 of 30 and 20 of 20; 94.0 mW, drop 2.44% VDD and 1.59% VSS; frozen 0 changes to ports, pins, pin order, outline and clock tree; record 24 of 24 figures within tolerance; own checks 7 of 8 passed (clock-slew failed); 220 min"
 2026-12-28,09:07,5189bc2,release 1.4 (ECO 4) slew-repaired layout --record,signoff (OPEN),-14.0,-15.1,3.1,,0,180324,29345.2,77.4,2026-12-28_eco4_slew.rst,"signoff run signoff/sivash_dcb_eco4.toml -j 3 --out build/signoff-eco4 -D repair=build/eco4 --record on the layout of eacab84 with the timing models of 5189bc2, from 05:19; SIGNOFF OPEN, 29 passed; slack open (setup -14.0 ps SS into u_rd_buf.line_same, 3 endpoints, pending; hold +3.1 ps FF); electrical, frozen, rebuilt, drc, lvs, equiv passed; gatesim 24 of 24; mutants passed; 94.1 mW, drop 2.44% VDD and 1.59% VSS; own checks 8 of 8 passed (clock-slew: 57.6 ps clk_core, 53.6 ps clk_fab at SS); 228 min"
+2026-12-28,16:27,dfab6e5,release 1.4 (ECO 4) fourth layout,10_final,-11.3,,6.2,,0,181430,29448.6,77.6,2026-12-28_eco4_compare.rst,"make -j3 eco4-layout from the routed database of release 1.3 with the line stage and the two-cycle compare (71d6d57); flow figures at SS and FF; worst setup on the clock-gate enables of slot 83, none on the compare; clock-slew own check 61.9 ps at SS (one clk_core pin); sign-off not read"
