@@ -81,8 +81,18 @@ to ``pull_be``).
 4 Not run
 =========
 
-Sign-off's slack check on the fourth layout was started but had not ended
-when this record was written. The timing models were not written again,
+Sign-off's slack check on the fourth layout (``signoff run
+signoff/sivash_dcb_eco4.toml --only slack -j 3 --out build/signoff-slack
+-D repair=build/eco4``, 1,060 s) reads setup -4.8 ps at SS (func) on the
+same endpoints, 7 of 89,997, and hold +4.8 ps:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 1060 s
+         fail setup/func/SS: -0.004764 ns (at least 0), u_tracker.search_read$_DFF_P_/QN
+              to u_rd_buf.g_slot[83].u_meta_gate.u_icg_eco4_6/ENA; 7 of 89997 endpoints miss
+
+The timing models were not written again,
 and neither the whole sign-off nor a release run was made on this layout.
 ``make eco4-sim`` passed 12 of 12 on its RTL. Sign-off's bench, coverage
 and mutants checks ran on the RTL of commit 71d6d57 (``signoff run
