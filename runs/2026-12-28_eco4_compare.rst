@@ -98,4 +98,7 @@ and neither the whole sign-off nor a release run was made on this layout.
 and mutants checks ran on the RTL of commit 71d6d57 (``signoff run
 signoff/sivash_dcb_eco4.toml --only mutants,rtl,bench,coverage``): bench
 17 of 17, coverage 3 of 3 and mutants 2 of 2 passed, with the two
-unreachable survivors of the specification, section 13.5.
+unreachable survivors of the specification, section 13.5. That run's rtl
+check failed, because it read the netlist of the layout of eacab84 while
+the fourth layout was being built. Run again on the fourth layout
+(``--only rtl,equiv``), rtl passed 6 of 6 items and equiv 6 of 6.
